@@ -1,0 +1,184 @@
+// -----------------------------------------------------------------------------
+// eri_apb_core.sv
+// Core-domain status, counters and class scales
+// -----------------------------------------------------------------------------
+
+module eri_apb_core (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+
+  // handshake with the APB side
+  input  logic        apb_up,
+  input  logic        request,
+  input  logic [11:0] command_address,
+  input  logic        command_write,
+  input  logic [31:0] command_data,
+  output logic        ack,
+  output logic [31:0] read_data,
+  output logic        core_up,
+
+  // scale table read by the dispatcher
+  input  logic [6:0]  scale_class,
+  output logic [7:0]  scale_value,
+
+  // events
+  input  logic        job_error,
+  input  logic        job_done,
+  input  logic [31:0] job_done_roots,
+  input  logic        saturation
+);
+
+  localparam int unsigned CLASSES = eri_pkg::CLASSES;
+
+  logic        request_core;
+  logic        apb_up_core;
+  logic [2:0]  settle;
+  logic        serve;
+  logic        write;
+  logic [7:0]  scale_index;
+  logic        scale_access;
+
+  logic        saturation_seen;
+  logic        error_seen;
+  logic [31:0] jobs_done;
+  logic [31:0] job_errors;
+  logic [63:0] roots;
+  logic [63:0] cycles;
+  logic [31:0] roots_high;
+  logic [63:0] cycles_snapshot;
+  logic [7:0]  scale [CLASSES];
+
+  eri_sync #(.WIDTH(1)) u_request_core (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (request),
+    .q     (request_core)
+  );
+
+  eri_sync #(.WIDTH(1)) u_apb_up_core (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (apb_up),
+    .q     (apb_up_core)
+  );
+
+  // settle after reset
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      settle <= '0;
+      core_up <= 1'b0;
+    end else begin
+      if (settle != 3'd7) begin
+        settle <= settle + 3'd1;
+      end
+      core_up <= settle == 3'd7;
+    end
+  end
+
+  // The acknowledge has no reset. A request that arrives while the core
+  // side settles, or while the APB side is down, is absorbed unserved.
+  assign serve = core_up & apb_up_core & (request_core != ack);
+  assign write = serve & command_write;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_up || !apb_up_core) begin
+      ack <= request_core;
+    end else if (serve) begin
+      ack <= ~ack;
+    end
+  end
+
+  // -----------------------------------------------------------------------------
+  // Registers
+  // -----------------------------------------------------------------------------
+
+  assign scale_index = command_address[9:2];
+  assign scale_access = command_address[11:10] == 2'b01;
+
+  // An event in the cycle of a clear sets its bit again.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      saturation_seen <= 1'b0;
+      error_seen <= 1'b0;
+    end else begin
+      if (saturation) begin
+        saturation_seen <= 1'b1;
+      end else if (write && command_address == 12'h020 && command_data[0]) begin
+        saturation_seen <= 1'b0;
+      end
+      if (job_error) begin
+        error_seen <= 1'b1;
+      end else if (write && command_address == 12'h020 && command_data[1]) begin
+        error_seen <= 1'b0;
+      end
+    end
+  end
+
+  // counters
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      jobs_done <= '0;
+      job_errors <= '0;
+      roots <= '0;
+      cycles <= '0;
+    end else begin
+      if (job_done) begin
+        jobs_done <= jobs_done + 32'd1;
+        roots <= roots + 64'(job_done_roots);
+      end
+      if (job_error) begin
+        job_errors <= job_errors + 32'd1;
+      end
+      cycles <= cycles + 64'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      roots_high <= '0;
+      cycles_snapshot <= '0;
+    end else if (serve && !command_write && command_address == 12'h030) begin
+      roots_high <= roots[63:32];
+      cycles_snapshot <= cycles;
+    end
+  end
+
+  // class scales
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int index = 0; index < CLASSES; index++) begin
+        scale[index] <= '0;
+      end
+    end else if (write && scale_access) begin
+      for (int index = 0; index < CLASSES; index++) begin
+        if (scale_index == 8'(index)) begin
+          scale[index] <= command_data[7:0];
+        end
+      end
+    end
+  end
+
+  assign scale_value = scale_class < 7'(CLASSES) ? scale[scale_class] : 8'd0;
+
+  // read data, held until the next request
+  always_ff @(posedge core_clk) begin
+    if (serve) begin
+      read_data <= '0;
+      if (scale_access) begin
+        read_data <= {24'd0, scale[scale_index[6:0]]};
+      end else begin
+        case (command_address[7:0])
+          8'h20: read_data <= {30'd0, error_seen, saturation_seen};
+          8'h24: read_data <= jobs_done;
+          8'h28: read_data <= job_errors;
+          8'h30: read_data <= roots[31:0];
+          8'h34: read_data <= roots_high;
+          8'h38: read_data <= cycles_snapshot[31:0];
+          8'h3c: read_data <= cycles_snapshot[63:32];
+          default: read_data <= '0;
+        endcase
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,311 @@
+// -----------------------------------------------------------------------------
+// eri_noc_out.sv
+// Outbound result FIFO from core clock to NoC
+// -----------------------------------------------------------------------------
+
+module eri_noc_out (
+  // core side
+  input  logic              core_clk,
+  input  logic              core_rst_n,
+  output logic              core_up,
+  output logic [6:0]        write_pointer,
+  output logic [6:0]        read_pointer_core,
+  input  logic [1:0]        write_valid,
+  input  logic [1:0][5:0]   write_address,
+  input  logic [1:0][63:0]  write_data,
+  input  logic              publish_valid,
+  input  logic [3:0]        publish_beats,
+
+  // NoC side
+  input  logic              noc_clk,
+  input  logic              noc_rst_n,
+  output logic              noc_out_valid,
+  output logic              noc_out_last,
+  output logic [127:0]      noc_out_data,
+  input  logic              noc_out_ready
+);
+
+  // The core side writes packets above its committed pointer and moves the
+  // pointer past each one only when its header is in place. The NoC side moves its
+  // committed pointer only at the end of a sent packet, so a reset of either
+  // side keeps every published packet and restarts the one being sent. Both
+  // pointers are cleared together, by a four-phase handshake, only when the
+  // core side finds both sides down.
+
+  // core side
+  logic [2:0] core_settle;
+  logic       noc_up_core;
+  logic       clear_ack_core;
+  logic [2:0] withdraw_count;
+  logic       clear_request;
+  logic [6:0] write_pointer_next;
+  logic [6:0] write_gray;
+  logic [6:0] read_gray_core;
+
+  // NoC side
+  logic       noc_up;
+  logic [2:0] noc_settle;
+  logic       core_up_noc;
+  logic       clear_request_noc;
+  logic       clear_ack;
+  logic [6:0] write_gray_noc;
+  logic [6:0] write_pointer_noc;
+  logic [6:0] read_pointer;
+  logic [6:0] read_gray;
+  logic [6:0] fetch_pointer;
+  logic       fetch;
+  logic [1:0] fetch_valid;
+  logic [6:0] fetch_after [2];
+  logic [2:0] in_flight;
+  logic [127:0] fetch_data;
+  logic [127:0] buffer_data [4];
+  logic         buffer_last [4];
+  logic [6:0]   buffer_after [4];
+  logic [1:0]   buffer_head;
+  logic [1:0]   buffer_tail;
+  logic [2:0]   buffer_count;
+  logic [3:0]   beats_left;
+  logic         arrive;
+  logic         arrive_last;
+  logic         send_enable;
+  logic         send;
+
+  function automatic logic [6:0] gray_to_binary(input logic [6:0] gray);
+    logic [6:0] binary;
+    binary[6] = gray[6];
+    for (int bit_index = 5; bit_index >= 0; bit_index--) begin
+      binary[bit_index] = binary[bit_index + 1] ^ gray[bit_index];
+    end
+    return binary;
+  endfunction
+
+  // -----------------------------------------------------------------------------
+  // Core side
+  // -----------------------------------------------------------------------------
+
+  eri_sync #(.WIDTH(1)) u_noc_up_core (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (noc_up),
+    .q     (noc_up_core)
+  );
+
+  eri_sync #(.WIDTH(1)) u_clear_ack_core (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (clear_ack),
+    .q     (clear_ack_core)
+  );
+
+  eri_sync #(.WIDTH(7)) u_read_gray_core (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (read_gray),
+    .q     (read_gray_core)
+  );
+
+  assign read_pointer_core = gray_to_binary(read_gray_core);
+
+  // settle after reset, once any clear has finished
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_settle <= '0;
+      core_up <= 1'b0;
+    end else begin
+      if (clear_request || clear_ack_core) begin
+        core_settle <= '0;
+      end else if (core_settle != 3'd7) begin
+        core_settle <= core_settle + 3'd1;
+      end
+      core_up <= core_settle == 3'd7;
+    end
+  end
+
+  // The NoC side acknowledges a clear only while it is down. A request that
+  // finds it up is withdrawn once it has been seen up for four cycles, which
+  // is longer than an acknowledgement takes to follow its up flag.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      withdraw_count <= '0;
+    end else if (clear_request && noc_up_core && !clear_ack_core) begin
+      withdraw_count <= withdraw_count + 3'd1;
+    end else begin
+      withdraw_count <= '0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_up) begin
+      clear_request <= 1'b0;
+    end else if (!noc_up_core) begin
+      clear_request <= 1'b1;
+    end else if (clear_ack_core || withdraw_count == 3'd4) begin
+      clear_request <= 1'b0;
+    end
+  end
+
+  // committed write pointer, kept through a core reset
+  assign write_pointer_next = write_pointer + 7'(publish_valid ? publish_beats : 4'd0);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_up && clear_request && clear_ack_core) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (core_up) begin
+      write_pointer <= write_pointer_next;
+      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+    end
+  end
+
+  // -----------------------------------------------------------------------------
+  // Storage
+  // -----------------------------------------------------------------------------
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_ram
+    eri_xing_ram u_ram (
+      .write_clk     (core_clk),
+      .write_enable  (write_valid[lane] & core_up),
+      .write_address (write_address[lane]),
+      .write_data    (write_data[lane]),
+      .read_clk      (noc_clk),
+      .read_enable   (fetch),
+      .read_address  (fetch_pointer[5:0]),
+      .read_data     (fetch_data[64*lane +: 64])
+    );
+  end
+
+  // -----------------------------------------------------------------------------
+  // NoC side
+  // -----------------------------------------------------------------------------
+
+  eri_sync #(.WIDTH(1)) u_core_up_noc (
+    .clk   (noc_clk),
+    .rst_n (1'b1),
+    .d     (core_up),
+    .q     (core_up_noc)
+  );
+
+  eri_sync #(.WIDTH(1)) u_clear_request_noc (
+    .clk   (noc_clk),
+    .rst_n (1'b1),
+    .d     (clear_request),
+    .q     (clear_request_noc)
+  );
+
+  eri_sync #(.WIDTH(7)) u_write_gray_noc (
+    .clk   (noc_clk),
+    .rst_n (1'b1),
+    .d     (write_gray),
+    .q     (write_gray_noc)
+  );
+
+  assign write_pointer_noc = gray_to_binary(write_gray_noc);
+
+  always_ff @(posedge noc_clk or negedge noc_rst_n) begin
+    if (!noc_rst_n) begin
+      noc_settle <= '0;
+      noc_up <= 1'b0;
+    end else begin
+      if (noc_settle != 3'd7) begin
+        noc_settle <= noc_settle + 3'd1;
+      end
+      noc_up <= noc_settle == 3'd7;
+    end
+  end
+
+  // clear acknowledge, given only while down
+  always_ff @(posedge noc_clk) begin
+    clear_ack <= clear_request_noc & (clear_ack | ~noc_up);
+  end
+
+  // committed read pointer, kept through a NoC reset
+  assign send = noc_out_valid & noc_out_ready;
+
+  always_ff @(posedge noc_clk) begin
+    if (!noc_up && clear_request_noc) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+    end else if (send && noc_out_last) begin
+      read_pointer <= buffer_after[buffer_head];
+      read_gray <= buffer_after[buffer_head] ^ (buffer_after[buffer_head] >> 1);
+    end
+  end
+
+  // Fetch ahead while the read pipeline and the four-entry buffer have room.
+  assign fetch = noc_up & (fetch_pointer != write_pointer_noc) & (in_flight + buffer_count < 3'd4);
+
+  always_ff @(posedge noc_clk or negedge noc_rst_n) begin
+    if (!noc_rst_n) begin
+      fetch_pointer <= '0;
+      fetch_valid <= '0;
+    end else begin
+      if (!noc_up) begin
+        fetch_pointer <= read_pointer;
+      end else if (fetch) begin
+        fetch_pointer <= fetch_pointer + 7'd1;
+      end
+      fetch_valid <= {fetch_valid[0], fetch};
+    end
+  end
+
+  always_ff @(posedge noc_clk) begin
+    fetch_after[0] <= fetch_pointer + 7'd1;
+    fetch_after[1] <= fetch_after[0];
+  end
+
+  assign in_flight = 3'(fetch_valid[0]) + 3'(fetch_valid[1]);
+
+  // framing from the header's count
+  assign arrive = fetch_valid[1];
+  assign arrive_last = beats_left == 4'd1;
+
+  always_ff @(posedge noc_clk or negedge noc_rst_n) begin
+    if (!noc_rst_n) begin
+      beats_left <= '0;
+    end else if (arrive) begin
+      if (beats_left == 4'd0) begin
+        beats_left <= 4'((fetch_data[31:27] + 5'd1) >> 1);
+      end else begin
+        beats_left <= beats_left - 4'd1;
+      end
+    end
+  end
+
+  // output buffer
+  always_ff @(posedge noc_clk or negedge noc_rst_n) begin
+    if (!noc_rst_n) begin
+      buffer_head <= '0;
+      buffer_tail <= '0;
+      buffer_count <= '0;
+    end else begin
+      if (arrive) begin
+        buffer_tail <= buffer_tail + 2'd1;
+      end
+      if (send) begin
+        buffer_head <= buffer_head + 2'd1;
+      end
+      buffer_count <= buffer_count + 3'(arrive) - 3'(send);
+    end
+  end
+
+  always_ff @(posedge noc_clk) begin
+    if (arrive) begin
+      buffer_data[buffer_tail] <= fetch_data;
+      buffer_last[buffer_tail] <= arrive_last;
+      buffer_after[buffer_tail] <= fetch_after[1];
+    end
+  end
+
+  always_ff @(posedge noc_clk or negedge noc_rst_n) begin
+    if (!noc_rst_n) begin
+      send_enable <= 1'b0;
+    end else begin
+      send_enable <= noc_up & core_up_noc;
+    end
+  end
+
+  assign noc_out_valid = send_enable & (buffer_count != 3'd0);
+  assign noc_out_last = buffer_last[buffer_head] & (buffer_count != 3'd0);
+  assign noc_out_data = buffer_data[buffer_head];
+
+endmodule
