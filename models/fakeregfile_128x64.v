@@ -1,0 +1,37 @@
+// -----------------------------------------------------------------------------
+// fakeregfile_128x64.v
+// Simulation model of the 128x64 two-port register file
+// -----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module fakeregfile_128x64 (
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [6:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [6:0]  raddr_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] memory [0:127];
+
+  // write port, a mask bit of 1 writes that bit
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read port. A read in the same edge as a write to the same word on a
+  // shared clock returns the old word.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
