@@ -62,7 +62,20 @@ module eri_fma
 
   // partial product tree
   localparam int TREE_LEVELS = 7;
-  localparam int TREE_ROWS [TREE_LEVELS + 1] = '{24, 16, 11, 8, 6, 4, 3, 2};
+
+  // rows left after each 3:2 level
+  function automatic int tree_rows(input int level);
+    case (level)
+      0:       tree_rows = 24;
+      1:       tree_rows = 16;
+      2:       tree_rows = 11;
+      3:       tree_rows = 8;
+      4:       tree_rows = 6;
+      5:       tree_rows = 4;
+      6:       tree_rows = 3;
+      default: tree_rows = 2;
+    endcase
+  endfunction
 
   logic [47:0] tree [TREE_LEVELS + 1][24];
 
@@ -78,12 +91,12 @@ module eri_fma
       tree[0][row] = significand_b[row] ? {24'b0, significand_a} << row : '0;
     end
     for (int level = 0; level < TREE_LEVELS; level++) begin
-      for (int group = 0; group < TREE_ROWS[level] / 3; group++) begin
+      for (int group = 0; group < tree_rows(level) / 3; group++) begin
         tree[level + 1][2 * group] = tree[level][3 * group] ^ tree[level][3 * group + 1] ^ tree[level][3 * group + 2];
         tree[level + 1][2 * group + 1] = ((tree[level][3 * group] & tree[level][3 * group + 1]) | (tree[level][3 * group] & tree[level][3 * group + 2]) | (tree[level][3 * group + 1] & tree[level][3 * group + 2])) << 1;
       end
-      for (int row = 3 * (TREE_ROWS[level] / 3); row < TREE_ROWS[level]; row++) begin
-        tree[level + 1][row - TREE_ROWS[level] / 3] = tree[level][row];
+      for (int row = 3 * (tree_rows(level) / 3); row < tree_rows(level); row++) begin
+        tree[level + 1][row - tree_rows(level) / 3] = tree[level][row];
       end
     end
   end
