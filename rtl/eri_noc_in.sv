@@ -124,8 +124,11 @@ module eri_noc_in (
   // input register
   assign accept = noc_in_valid & noc_in_ready;
 
-  always_ff @(posedge noc_clk or negedge noc_rst_n) begin
-    if (!noc_rst_n) begin
+  // The input register and the framing state clear one edge after the NoC
+  // reset is seen, not at once, so that a last beat accepted just before
+  // the reset is still written and published.
+  always_ff @(posedge noc_clk) begin
+    if (!noc_up) begin
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= accept;
@@ -145,8 +148,8 @@ module eri_noc_in (
   assign publish = beat_valid & beat_last;
   assign publish_beats = fill_count[3] ? 4'd8 : fill_count + 4'd1;
 
-  always_ff @(posedge noc_clk or negedge noc_rst_n) begin
-    if (!noc_rst_n) begin
+  always_ff @(posedge noc_clk) begin
+    if (!noc_up) begin
       receiving <= 1'b0;
       fill_slot <= '0;
       fill_count <= '0;
@@ -171,12 +174,12 @@ module eri_noc_in (
     end
   end
 
-  // Slot toggles and packet lengths keep their values through a NoC reset.
-  // While the NoC side is down its toggles follow the core side's copy, or
-  // clear when both sides are down.
+  // Slot toggles and packet lengths keep their values through a NoC reset,
+  // so a packet published just before it still reaches the core side. They
+  // clear only when both sides are down.
   always_ff @(posedge noc_clk) begin
-    if (!noc_up) begin
-      noc_toggle <= core_up_noc ? return_toggle_noc : 8'h00;
+    if (!noc_up && !core_up_noc) begin
+      noc_toggle <= 8'h00;
     end else if (publish) begin
       noc_toggle[fill_slot] <= ~noc_toggle[fill_slot];
     end
@@ -192,8 +195,8 @@ module eri_noc_in (
   // publication in flight
   assign pending_clear = pending & ~beat_valid & (return_toggle_noc[fill_slot] == noc_toggle[fill_slot]);
 
-  always_ff @(posedge noc_clk or negedge noc_rst_n) begin
-    if (!noc_rst_n) begin
+  always_ff @(posedge noc_clk) begin
+    if (!noc_up) begin
       pending <= 1'b0;
     end else begin
       pending <= pending_next;
