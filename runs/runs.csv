@@ -1,0 +1,5 @@
+run,design,stage,cells,core_um,utilization_pct,wns_ps,tns_ps,hold_ps,overflow,drc,note
+slice-01,eri_slice,4_place,54666,143.8 x 167.7,52.9,-1070.3,-2092458.8,12.1,not run,not routed,scan_en timed as 1.25 ns data in the impl mode
+synth-02,eri_slice,1_synth,,,,,,,,,eri_fma did not elaborate in read_slang
+slice-02,eri_slice,4_place,54666,143.8 x 167.7,52.9,-10.3,-181.1,19.4,not run,not routed,test pins cut in the impl mode; netlist of slice-01
+slice-03,eri_slice,4_place,54666,143.8 x 167.7,52.9,-10.3,-181.1,19.4,0,not routed,global stage legalizes; trial global route WNS -59.5 ps
