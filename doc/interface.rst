@@ -185,7 +185,7 @@ to any other address ends with ``apb_pslverr`` and reads zero.
 Address     Name         Access  Domain Content
 =========== ============ ======= ====== ==============================================================
 0x000       ID           RO      APB    0x4552_4901
-0x004       CONFIG       RO      APB    [3:0] slices (4), [7:4] FMA units per slice, [15:8] table rows / 4
+0x004       CONFIG       RO      APB    [3:0] slices (4), [7:4] FMA units per slice
 0x010       PLL_CTRL     RW      ref    [0] enable (reset 1), [13:8] multiplier (reset 8)
 0x014       PLL_STATUS   RO      APB    [0] lock, [1] ``pll_bypass``, [2] core domain in reset
 0x020       STATUS       RO/W1C  core   [0] saturation seen, [1] job error seen
@@ -225,37 +225,37 @@ in that order.
 The outcome of each case in which two requests can meet on one address or
 resource is given below.
 
-=========================================== ==================================================================
-Case                                        Outcome
-=========================================== ==================================================================
-SCALE write and dispatch of that class      A job takes its scale when its first quartet is dispatched and keeps
-                                            it. A write applies to every job dispatched after the write's
-                                            ``apb_pready``. A job dispatched while the write is in flight takes
-                                            either value, and its result headers say which.
-SCALE write and running job                 The running job keeps the scale it took, to its last value.
-Table load behind running jobs              Applied after every earlier job has left the root-weight unit, and
-                                            before any later job enters it. Results are the same as if the load
-                                            had been applied between the two jobs.
-Two table loads to one row                  The later one in stream order wins.
-Slot allocation                             The NoC side fills any free slot. Which slot is used cannot be seen.
-                                            Jobs are taken by the dispatcher in arrival order.
-Slot release                                A slot is freed once its job's last quartet has been read, or when
-                                            its packet is discarded. Slots are freed out of order, so a long job
-                                            does not hold back later jobs.
-All slots full                              ``noc_in_ready`` stays low until a slot is free.
-Next job's first quartet and drain          A first-quartet write to an accumulator entry waits until that entry
-                                            of the previous job has been drained. Results are unaffected.
-Two slices' packets                         Each slice has its own packet buffer. Whole packets are written to
-                                            the outbound crossing one at a time, in the order the buffers fill.
-                                            The order between jobs is free.
-Full outbound crossing                      The collector stops taking values and the slices' result links stall.
-                                            No value is lost or reordered within a job.
-ROOTS_LO read and job completion            The snapshot holds either both the job's JOBS_DONE and ROOTS
-                                            increments or neither.
-STATUS W1C and a new event                  An event in the cycle of the clear sets the bit again.
-PLL_CTRL write and core reset release       The write is accepted only if the core domain is still in reset when
-                                            the request reaches ``ref_clk``. Otherwise it ends with an error.
-=========================================== ==================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - SCALE write and dispatch of that class
+     - A job takes its scale when its first quartet is dispatched and keeps it. A write applies to every job dispatched after the write's ``apb_pready``. A job dispatched while the write is in flight takes either value, and its result headers say which.
+   * - SCALE write and running job
+     - The running job keeps the scale it took, to its last value.
+   * - Table load behind running jobs
+     - Applied after every earlier job has left the root-weight unit, and before any later job enters it. Results are the same as if the load had been applied between the two jobs.
+   * - Two table loads to one row
+     - The later one in stream order wins.
+   * - Slot allocation
+     - The NoC side fills any free slot. Which slot is used cannot be seen. Jobs are taken by the dispatcher in arrival order.
+   * - Slot release
+     - A slot is freed once its job's last quartet has been read, or when its packet is discarded. Slots are freed out of order, so a long job does not hold back later jobs.
+   * - All slots full
+     - ``noc_in_ready`` stays low until a slot is free.
+   * - Next job's first quartet and drain
+     - A first-quartet write to an accumulator entry waits until that entry of the previous job has been drained. Results are unaffected.
+   * - Two slices' packets
+     - Each slice fills its own packet region of the outbound FIFO, so the slices' values are written side by side. Regions are published whole, in the order they were reserved. The order between jobs is free.
+   * - Full outbound crossing
+     - The collector stops taking values and the slices' result links stall. No value is lost or reordered within a job.
+   * - ROOTS_LO read and job completion
+     - The snapshot holds either both the job's JOBS_DONE and ROOTS increments or neither.
+   * - STATUS W1C and a new event
+     - An event in the cycle of the clear sets the bit again.
+   * - PLL_CTRL write and core reset release
+     - The write is accepted only if the core domain is still in reset when the request reaches ``ref_clk``. Otherwise it ends with an error.
 
 6. Behaviour under reset
 ========================
@@ -263,22 +263,24 @@ PLL_CTRL write and core reset release       The write is accepted only if the co
 Each domain has its own reset, which clears only the state that the domain
 owns. The minimum length of every reset is 160 ns.
 
-============== ======================================================================================
-Reset          What it does
-============== ======================================================================================
-``core_rst_n`` Drops every job in the slots and slices, and every result packet not yet published to the
-               outbound crossing. Frees every slot. Published result packets are still sent. Clears the
-               class scales, STATUS and the counters. Keeps the tables. Core-domain APB accesses end with
-               an error until it is released.
-``noc_rst_n``  Resets the router's port with the block's, so the first beat after it is a header in both
-               directions. Drops a partly received inbound packet. Keeps every published job, which runs to
-               completion. Sends the result packet that was leaving again from its header, and keeps the
-               later ones.
-``apb_presetn`` Resets the APB interface. The class scales, counters and the PLL's enable and multiplier
-               are kept. An access in flight is dropped.
-All together   Every domain as above. PLL_CTRL returns to enable 1 and multiplier 8, because it is reset
-               only while both ``apb_presetn`` and ``core_rst_n`` are asserted.
-============== ======================================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+   * - ``core_rst_n``
+     - Drops every job in the slots and slices, and every result packet not yet published to the outbound crossing. Frees every slot. Published result packets are still sent. Clears the class scales, STATUS and the counters. Keeps the tables. Core-domain APB accesses end with an error until it is released.
+   * - ``noc_rst_n``
+     - Resets the router's port with the block's, so the first beat after it is a header in both directions. Drops a partly received inbound packet. Keeps every published job, which runs to completion. Sends the result packet that was leaving again from its header, and keeps the later ones.
+   * - ``apb_presetn``
+     - Resets the APB interface. The class scales, counters and the PLL's enable and multiplier are kept. An access in flight is dropped.
+   * - All together
+     - Every domain as above, and the outbound FIFO is emptied, published packets included. PLL_CTRL returns to enable 1 and multiplier 8, because it is reset only while both ``apb_presetn`` and ``core_rst_n`` are asserted.
+
+An inbound packet counts as published once its last beat has been
+accepted, even if ``noc_rst_n`` is asserted in the next cycle. A job that
+the core side has not yet taken when a core reset is asserted is dropped
+with the others.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``noc_in_ready`` and ``noc_out_valid`` are low while either the NoC or the

@@ -83,8 +83,8 @@ Product                  slice  One FMA pipeline per FMA unit, forming (Gx*Gy)*G
 Root accumulation        slice  Converts each product to 64-bit fixed point and adds it in one cycle.
 Primitive accumulation   slice  Adds each root sum into four 128x64 1R1W SRAMs (512 entries), drains
                                 a finished job while the next job's first quartet writes.
-Collector                top    A 16-value packet buffer for each slice, filled in parallel. Writes
-                                packets two values a cycle into the outbound crossing, header last.
+Collector                top    Reserves a packet region of the outbound FIFO for each slice and fills
+                                the regions in parallel, two values to a beat, header last.
 Outbound crossing        top    Two 64x64 two-clock SRAMs, a 64-entry 128-bit FIFO to ``noc_clk``.
 APB registers            top    Class scales, PLL control and status, counters.
 ======================== ====== ======================================================================
