@@ -62,6 +62,9 @@ proc scan_replace {enable_port mux_master inverter_master} {
       [$mux findITerm B1] connect $enable_n
       [$mux findITerm B2] connect $data
       incr muxed
+    } elseif {[string match ICGx* $master]} {
+      # clock gates stay, their test enable already tied to test_mode
+      continue
     } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
       error "scan_replace: no scan rule for $name ($master)"
     }
