@@ -76,9 +76,13 @@ module eri_dispatch_record (
     end
   end
 
+  // One enable per lane rather than a variable part-select. Yosys writes the
+  // latter as a negative-offset select, which Verilator reads as lane 0.
   always_ff @(posedge clk) begin
-    if (value_valid) begin
-      staging[32 * value_lane +: 32] <= value;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (value_valid && value_lane == 2'(lane)) begin
+        staging[32 * lane +: 32] <= value;
+      end
     end
   end
 

@@ -185,8 +185,6 @@ module eri_slice
   logic                queue_push;
   logic [8:0]          queue_push_count_m1;
   logic [1:0]          queue_push_job;
-  logic                queue_issued;
-  logic [1:0]          queue_issued_job;
   logic                sum_valid;
   logic [8:0]          sum_entry;
   logic [63:0]         sum_value;
@@ -224,8 +222,6 @@ module eri_slice
     .queue_push          (queue_push),
     .queue_push_count_m1 (queue_push_count_m1),
     .queue_push_job      (queue_push_job),
-    .queue_issued        (queue_issued),
-    .queue_issued_job    (queue_issued_job),
     .sum_valid           (sum_valid),
     .sum_entry           (sum_entry),
     .sum_value           (sum_value),
@@ -294,8 +290,6 @@ module eri_slice
     .queue_push          (queue_push),
     .queue_push_count_m1 (queue_push_count_m1),
     .queue_push_job      (queue_push_job),
-    .queue_issued        (queue_issued),
-    .queue_issued_job    (queue_issued_job),
     .queue_valid         (queue_valid),
     .queue_count_m1      (queue_count_m1),
     .queue_job           (queue_job),

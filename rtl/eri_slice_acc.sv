@@ -18,8 +18,6 @@ module eri_slice_acc (
   input  logic            queue_push,
   input  logic [8:0]      queue_push_count_m1,
   input  logic [1:0]      queue_push_job,
-  input  logic            queue_issued,
-  input  logic [1:0]      queue_issued_job,
   output logic [1:0]      queue_valid,
   output logic [1:0][8:0] queue_count_m1,
   output logic [1:0][1:0] queue_job,
@@ -137,9 +135,10 @@ module eri_slice_acc (
   // ===========================================================================
 
   // Slots hold the jobs whose last quartet has started, oldest at the head.
-  // Sums of a last quartet are written in entry order, so the drain may read
-  // any entry below the written count.
-  logic [1:0]       queue_issued_flag;
+  // Sums of a last quartet are written in entry order and are final, so the
+  // drain follows the written count instead of waiting for the quartet's end.
+  // The next job is then assigned as the products end, early enough for its
+  // record to arrive before the recurrence has to start.
   logic [1:0][9:0]  queue_written;
   logic             push_slot;
   logic             write_slot;
@@ -153,22 +152,16 @@ module eri_slice_acc (
                       ? queue_head : !queue_head;
   assign drain_last = drain_pointer == queue_count_m1[queue_head];
   assign drain_conflict = stage_valid[0] && !stage_write_only[0] && stage_entry[0][1:0] == drain_pointer[1:0];
-  assign drain_issue = queue_valid[queue_head] && queue_issued_flag[queue_head]
-                       && 10'(drain_pointer) < queue_written[queue_head] && !drain_conflict && credit_used < 3'd4;
+  assign drain_issue = queue_valid[queue_head] && 10'(drain_pointer) < queue_written[queue_head]
+                       && !drain_conflict && credit_used < 3'd4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= '0;
-      queue_issued_flag <= '0;
       queue_written <= '0;
       queue_head <= 1'b0;
       drain_pointer <= '0;
     end else begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (queue_issued && queue_valid[slot] && queue_job[slot] == queue_issued_job) begin
-          queue_issued_flag[slot] <= 1'b1;
-        end
-      end
       if (stage_valid[4] && stage_last_quartet[4]) begin
         queue_written[write_slot] <= queue_written[write_slot] + 10'd1;
       end
@@ -181,7 +174,6 @@ module eri_slice_acc (
       end
       if (queue_push) begin
         queue_valid[push_slot] <= 1'b1;
-        queue_issued_flag[push_slot] <= queue_issued && queue_issued_job == queue_push_job;
         queue_written[push_slot] <= '0;
       end
     end

@@ -41,8 +41,6 @@ module eri_slice_prod
   output logic                queue_push,
   output logic [8:0]          queue_push_count_m1,
   output logic [1:0]          queue_push_job,
-  output logic                queue_issued,
-  output logic [1:0]          queue_issued_job,
 
   // root sums
   output logic                sum_valid,
@@ -101,7 +99,6 @@ module eri_slice_prod
   logic [1:0] candidate_job;
   logic [9:0] candidate_offset;
   logic [9:0] candidate_top;
-  logic       candidate_final;
   logic       blocked;
   logic       start_step;
   logic       last_step;
@@ -131,7 +128,6 @@ module eri_slice_prod
 
   assign candidate_top = (candidate_offset + 10'(UNITS - 1) > 10'(candidate_count_m1)) ? 10'(candidate_count_m1)
                                                                                           : candidate_offset + 10'(UNITS - 1);
-  assign candidate_final = candidate_offset + 10'(UNITS) > 10'(candidate_count_m1);
 
   // A first quartet writes without reading, so each of its entries must
   // already have left for every older job still in the drain queue. A
@@ -240,8 +236,6 @@ module eri_slice_prod
   assign queue_push = start_step && candidate_last_quartet && candidate_offset == 10'd0;
   assign queue_push_count_m1 = candidate_count_m1;
   assign queue_push_job = candidate_job;
-  assign queue_issued = start_step && candidate_last_quartet && candidate_final;
-  assign queue_issued_job = candidate_job;
 
   // ===========================================================================
   // Integral issue, one lane per cycle

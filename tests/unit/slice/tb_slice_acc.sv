@@ -18,8 +18,6 @@ module tb_slice_acc;
   logic            queue_push;
   logic [8:0]      queue_push_count_m1;
   logic [1:0]      queue_push_job;
-  logic            queue_issued;
-  logic [1:0]      queue_issued_job;
   logic [1:0]      queue_valid;
   logic [1:0][8:0] queue_count_m1;
   logic [1:0][1:0] queue_job;
@@ -44,8 +42,6 @@ module tb_slice_acc;
     .queue_push          (queue_push),
     .queue_push_count_m1 (queue_push_count_m1),
     .queue_push_job      (queue_push_job),
-    .queue_issued        (queue_issued),
-    .queue_issued_job    (queue_issued_job),
     .queue_valid         (queue_valid),
     .queue_count_m1      (queue_count_m1),
     .queue_job           (queue_job),
@@ -131,11 +127,8 @@ module tb_slice_acc;
         queue_push <= 1'b1;
         queue_push_count_m1 <= 9'(count - 1);
         queue_push_job <= job;
-        queue_issued <= 1'b1;
-        queue_issued_job <= job;
         @(posedge clk);
         queue_push <= 1'b0;
-        queue_issued <= 1'b0;
       end
       for (int entry = 0; entry < count; entry++) begin
         logic [63:0] value;
@@ -190,7 +183,6 @@ module tb_slice_acc;
     sent_values = 0;
     sum_valid = 1'b0;
     queue_push = 1'b0;
-    queue_issued = 1'b0;
     rst_n = 1'b0;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
