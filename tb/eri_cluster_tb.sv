@@ -737,10 +737,15 @@ module eri_cluster_tb;
     read_counters(roots_start, cycles_start);
     start_done = $realtime;
 
+    // The window holds whole rounds of four completions. The slices finish
+    // a few hundred cycles apart, so a window that closes on another slice's
+    // completion than it opened on would count a partial round.
     #(50000.0 * core_ns * 1.002);
-    count = u_monitor.done_count;
-    while (u_monitor.done_count == count)
-      #1.0;
+    do begin
+      count = u_monitor.done_count;
+      while (u_monitor.done_count == count)
+        #1.0;
+    end while ((u_monitor.done_count - done_before_start) % 4 != 0);
     done_before_end = u_monitor.done_count;
     read_counters(roots_end, cycles_end);
     end_done = $realtime;
