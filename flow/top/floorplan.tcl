@@ -1,0 +1,300 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl
+# Top-level outline, macros, blockages, pins and taps
+# -----------------------------------------------------------------------------
+
+source flow/top/libraries.tcl
+
+read_verilog $::env(BUILD_DIR)/1_synth.v
+link_design $::env(DESIGN)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "no master $name"
+  }
+  return [list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# The spine width is a whole number of 0.432 um steps, the common multiple of
+# the site width and the M5 pitch. North and south slices are 18 cell rows
+# apart.
+lassign [master_size eri_slice] slice_width slice_height
+set spine_width $::env(SPINE_WIDTH)
+set slice_gap 4.86
+set die_width [expr {2 * $slice_width + $spine_width}]
+set die_height [expr {2 * $slice_height + $slice_gap}]
+set spine_west $slice_width
+set spine_east [expr {$slice_width + $spine_width}]
+set spine_centre [expr {($spine_west + $spine_east) / 2}]
+
+initialize_floorplan -site $::env(SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# The macros need the core to fill the die, so the rows within 1.08 um of the
+# north and south edges are removed to keep the outer rails inside the die.
+set row_margin 1.08
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [um $row_margin] || [$box yMax] > [um [expr {$die_height - $row_margin}]]} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Slices
+# -----------------------------------------------------------------------------
+
+# West slices are mirrored so that every slice faces the spine with its ports.
+set north_y [expr {$slice_height + $slice_gap}]
+place_macro -macro_name u_slice_sw -location [list 0 0] -orientation MY
+place_macro -macro_name u_slice_nw -location [list 0 $north_y] -orientation MY
+place_macro -macro_name u_slice_se -location [list $spine_east 0] -orientation R0
+place_macro -macro_name u_slice_ne -location [list $spine_east $north_y] -orientation R0
+
+# -----------------------------------------------------------------------------
+# PLL
+# -----------------------------------------------------------------------------
+
+set pll_halo 10.0
+lassign [master_size eri_pll] pll_width pll_height
+set pll_x [expr {$spine_centre - $pll_width / 2}]
+set pll_y [expr {$die_height - $pll_height}]
+place_macro -macro_name u_pll -location [list $pll_x $pll_y] -orientation R0
+
+set pll [$block findInst u_pll]
+set pll_box [$pll getBBox]
+set pll_x0 [expr {[$pll_box xMin] / double($dbu)}]
+set pll_y0 [expr {[$pll_box yMin] / double($dbu)}]
+set pll_x1 [expr {[$pll_box xMax] / double($dbu)}]
+set pll_y1 [expr {[$pll_box yMax] / double($dbu)}]
+set halo_x0 [expr {$pll_x0 - $pll_halo}]
+set halo_y0 [expr {$pll_y0 - $pll_halo}]
+set halo_x1 [expr {$pll_x1 + $pll_halo}]
+set halo_y1 [expr {min($pll_y1 + $pll_halo, $die_height)}]
+
+# no cells in the halo
+odb::dbBlockage_create $block [um $halo_x0] [um $halo_y0] [um $halo_x1] [um $halo_y1]
+
+# The PLL's own nets reach its south pins through a corridor on M4 and M5.
+# Every other layer up to M7 is closed over the block and its halo.
+set pin_x0 $pll_x1
+set pin_x1 $pll_x0
+foreach term [[$pll getMaster] getMTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$term getBBox]
+  set pin_x0 [expr {min($pin_x0, $pll_x0 + [$box xMin] / double($dbu))}]
+  set pin_x1 [expr {max($pin_x1, $pll_x0 + [$box xMax] / double($dbu))}]
+}
+set corridor_x0 [expr {$pin_x0 - 1.0}]
+set corridor_x1 [expr {$pin_x1 + 1.0}]
+set corridor_y1 [expr {$pll_y0 + 1.0}]
+
+set tech [ord::get_db_tech]
+foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+  set layer [$tech findLayer $layer_name]
+  if {$layer_name in {M4 M5}} {
+    odb::dbObstruction_create $block $layer [um $halo_x0] [um $halo_y0] [um $corridor_x0] [um $halo_y1]
+    odb::dbObstruction_create $block $layer [um $corridor_x1] [um $halo_y0] [um $halo_x1] [um $halo_y1]
+    odb::dbObstruction_create $block $layer [um $corridor_x0] [um $corridor_y1] [um $corridor_x1] [um $halo_y1]
+  } else {
+    odb::dbObstruction_create $block $layer [um $halo_x0] [um $halo_y0] [um $halo_x1] [um $halo_y1]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Root-weight tables
+# -----------------------------------------------------------------------------
+
+# Two columns with their pin edges facing a shared channel, where the
+# root-weight logic sits, just below the PLL corridor.
+lassign [master_size fakeram7_256x256] table_width table_height
+set tables [instances_of fakeram7_256x256]
+if {[llength $tables] != 4} {
+  error "expected 4 table SRAMs, found [llength $tables]"
+}
+set table_top [expr {$halo_y0 - 1.08}]
+foreach name $tables column {0 1 0 1} row {0 0 1 1} {
+  set y [expr {$table_top - ($row + 1) * $table_height}]
+  if {$column == 0} {
+    place_macro -macro_name $name -location [list $spine_west $y] -orientation MY
+  } else {
+    place_macro -macro_name $name -location [list [expr {$spine_east - $table_width}] $y] -orientation R0
+  }
+}
+
+# -----------------------------------------------------------------------------
+# NoC crossings
+# -----------------------------------------------------------------------------
+
+# West to east in the order of the data pins below them: inbound 0, outbound
+# 0, inbound 1, then inbound 2, outbound 1, inbound 3. The west three face
+# east and the east three face west, each with a pin channel.
+lassign [master_size fakeregfile_64x64] crossing_width crossing_height
+set inbound_list {}
+set outbound_list {}
+foreach name [instances_of fakeregfile_64x64] {
+  if {[string match $::env(OUTBOUND_PATTERN) $name]} {
+    lappend outbound_list $name
+  } else {
+    lappend inbound_list $name
+  }
+}
+if {[llength $inbound_list] != 4 || [llength $outbound_list] != 2} {
+  error "expected 4 inbound and 2 outbound crossing SRAMs"
+}
+set west_crossings [list [lindex $inbound_list 0] [lindex $outbound_list 0] [lindex $inbound_list 1]]
+set east_crossings [list [lindex $inbound_list 2] [lindex $outbound_list 1] [lindex $inbound_list 3]]
+
+set crossing_y 6.48
+set crossing_margin 2.16
+set pin_channel 4.32
+foreach name $west_crossings index {0 1 2} {
+  set x [expr {$spine_west + $crossing_margin + $index * ($crossing_width + $pin_channel)}]
+  place_macro -macro_name $name -location [list $x $crossing_y] -orientation MY
+}
+foreach name $east_crossings index {2 1 0} {
+  set x [expr {$spine_east - $crossing_margin - ($index + 1) * $crossing_width - $index * $pin_channel}]
+  place_macro -macro_name $name -location [list $x $crossing_y] -orientation R0
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+# Edge pins are on M7 above the slices. One pin every four M7 tracks at most.
+set pin_layer M7
+set pin_pitch 0.064
+set pin_size [list 0.032 0.400]
+
+proc place_pin_row {ports x0 x1 y} {
+  set count [llength $ports]
+  set step [expr {floor(($x1 - $x0) / $count / $::pin_pitch) * $::pin_pitch}]
+  if {$step < 4 * $::pin_pitch} {
+    error "[llength $ports] pins do not fit between $x0 and $x1"
+  }
+  set x [expr {$x0 + ($x1 - $x0 - ($count - 1) * $step) / 2}]
+  foreach port $ports {
+    set track [expr {round(($x - 0.016) / $::pin_pitch)}]
+    place_pin -pin_name $port -layer $::pin_layer -pin_size $::pin_size \
+      -location [list [expr {0.016 + $track * $::pin_pitch}] $y] -force_to_die_boundary
+    set x [expr {$x + $step}]
+  }
+}
+
+proc bus {name first last} {
+  set ports {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend ports "$name\[$bit\]"
+  }
+  return $ports
+}
+
+# South edge: twelve 32-bit data groups in the router's order, two inbound
+# then one outbound, with the eight control pins in the middle below the spine.
+set control_width 12.0
+set control_x0 [expr {$spine_centre - $control_width / 2}]
+set control_x1 [expr {$spine_centre + $control_width / 2}]
+set group_width [expr {$control_x0 / 6}]
+set groups {}
+for {set triple 0} {$triple < 4} {incr triple} {
+  lappend groups [bus noc_in_data [expr {64 * $triple}] [expr {64 * $triple + 31}]]
+  lappend groups [bus noc_in_data [expr {64 * $triple + 32}] [expr {64 * $triple + 63}]]
+  lappend groups [bus noc_out_data [expr {32 * $triple}] [expr {32 * $triple + 31}]]
+}
+foreach ports $groups index {0 1 2 3 4 5 6 7 8 9 10 11} {
+  if {$index < 6} {
+    set x0 [expr {$index * $group_width}]
+  } else {
+    set x0 [expr {$control_x1 + ($index - 6) * $group_width}]
+  }
+  place_pin_row $ports $x0 [expr {$x0 + $group_width}] 0
+}
+place_pin_row {noc_clk noc_rst_n noc_in_valid noc_in_last noc_in_ready noc_out_valid noc_out_last noc_out_ready} \
+  $control_x0 $control_x1 0
+
+# North edge: APB west of the PLL, the reference, mode and scan pins east of
+# it, each side clear of the halo.
+set apb_ports [concat {apb_pclk apb_presetn apb_psel apb_penable apb_pwrite} \
+  [bus apb_paddr 0 11] [bus apb_pwdata 0 31] [bus apb_prdata 0 31] {apb_pready apb_pslverr}]
+place_pin_row $apb_ports [expr {$halo_x0 - 80.0}] [expr {$halo_x0 - 2.0}] $die_height
+
+set core_ports {ref_clk core_rst_n pll_bypass test_mode scan_en}
+set scan_ports {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+place_pin_row [concat $core_ports $scan_ports] [expr {$halo_x1 + 2.0}] [expr {$halo_x1 + 50.0}] $die_height
+
+# -----------------------------------------------------------------------------
+# Rows and taps
+# -----------------------------------------------------------------------------
+
+# Rows are cut back to the PLL halo by hand, since the tap step cuts rows with
+# one margin around every macro.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [um $halo_y0] || [$box yMin] >= [um $halo_y1]} {
+    continue
+  }
+  if {[$box xMax] <= [um $halo_x0] || [$box xMin] >= [um $halo_x1]} {
+    continue
+  }
+  set name [$row getName]
+  set y [$box yMin]
+  set orient [$row getOrient]
+  set row_x0 [$box xMin]
+  set row_x1 [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {([um $halo_x0] - $row_x0) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_x0 $y $orient HORIZONTAL $west_sites $site_width
+  }
+  set east_x [expr {$row_x0 + int(ceil(double([um $halo_x1] - $row_x0) / $site_width)) * $site_width}]
+  set east_sites [expr {($row_x1 - $east_x) / $site_width}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
+  }
+}
+
+# Rows are cut two microns around every other macro.
+tapcell -distance $::env(TAP_PITCH) \
+  -tapcell_master $::env(TAP_CELL) \
+  -endcap_master $::env(TAP_CELL) \
+  -halo_width_x 2.16 \
+  -halo_width_y 1.08
+
+write_db $::env(BUILD_DIR)/2_floorplan.odb

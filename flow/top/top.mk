@@ -1,0 +1,127 @@
+# -----------------------------------------------------------------------------
+# top.mk
+# Views, stages and checks of the eri_cluster top level
+# -----------------------------------------------------------------------------
+
+TOP         := eri_cluster
+TOP_BUILD   ?= build/eri_cluster
+VIEWS_BUILD ?= build/views
+TOP_JSON    := design.json
+TOP_SDC     := constraints/eri_cluster.sdc
+
+# Spine width between the slices, in whole 0.432 um steps
+TOP_SPINE_WIDTH ?= 90.288
+
+# RTL from the design description, without the slice's own files
+ifeq ($(origin TOP_RTL),undefined)
+TOP_RTL = $(shell $(PYTHON) flow/top/top_rtl.py $(TOP_JSON) $(SLICE_JSON))
+endif
+
+# -----------------------------------------------------------------------------
+# PLL and slice views
+# -----------------------------------------------------------------------------
+
+PLL_VIEWS := $(VIEWS_BUILD)/eri_pll.lef $(foreach c,ss tt ff,$(VIEWS_BUILD)/eri_pll_$(c).lib)
+
+$(PLL_VIEWS) &: views/make_pll_views.py
+	$(PYTHON) views/make_pll_views.py --out $(VIEWS_BUILD)
+
+# The top uses the planned-outline stand-in until the slice flow has written
+# its own views: make SLICE_VIEWS=built
+SLICE_VIEWS ?= abstract
+ifeq ($(SLICE_VIEWS),abstract)
+TOP_SLICE_LEF  := $(VIEWS_BUILD)/eri_slice_abstract.lef
+TOP_SLICE_LIBS := $(foreach c,ss tt ff,$(VIEWS_BUILD)/eri_slice_abstract_$(c).lib)
+$(TOP_SLICE_LEF) $(TOP_SLICE_LIBS) &: views/make_slice_abstract.py
+	$(PYTHON) views/make_slice_abstract.py --out $(VIEWS_BUILD)
+else
+TOP_SLICE_LEF  := build/eri_slice/eri_slice.lef
+TOP_SLICE_LIBS := $(foreach c,ss tt ff,build/eri_slice/eri_slice_$(c).lib)
+endif
+
+.PHONY: views
+views: $(PLL_VIEWS) $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS)
+
+# -----------------------------------------------------------------------------
+# Stage environment
+# -----------------------------------------------------------------------------
+
+TOP_RAMS       := fakeram7_256x256 fakeregfile_64x64
+TOP_MACROS     := eri_pll eri_slice $(TOP_RAMS)
+TOP_MACRO_LEFS := $(VIEWS_BUILD)/eri_pll.lef $(TOP_SLICE_LEF) $(foreach m,$(TOP_RAMS),$(PLATFORM_DIR)/lef/$(m).lef)
+TOP_SLOW_LIBS  := $(VIEWS_BUILD)/eri_pll_ss.lib $(filter %_ss.lib,$(TOP_SLICE_LIBS)) \
+                  $(foreach m,$(TOP_RAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+$(TOP_BUILD)/%: export DESIGN           := $(TOP)
+$(TOP_BUILD)/%: export BUILD_DIR        := $(TOP_BUILD)
+$(TOP_BUILD)/%: export MACROS           := $(TOP_MACROS)
+$(TOP_BUILD)/%: export MACRO_LEFS       := $(TOP_MACRO_LEFS)
+$(TOP_BUILD)/%: export MACRO_LIBS       := $(TOP_SLOW_LIBS)
+$(TOP_BUILD)/%: export SDC_FILE         := $(TOP_SDC)
+$(TOP_BUILD)/%: export SDC_MODE         := func
+$(TOP_BUILD)/%: export OUTBOUND_PATTERN := *u_noc_out*
+$(TOP_BUILD)/%: export MAX_ROUTING_LAYER := M7
+$(TOP_BUILD)/%: export SPINE_WIDTH      := $(TOP_SPINE_WIDTH)
+$(TOP_BUILD)/%: export PLACE_DENSITY    := 0.65
+
+top_openroad = mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports; \
+  $(OPENROAD) $(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 \
+  || { tail -n 30 $(TOP_BUILD)/logs/$(2).log; exit 1; }
+
+TOP_SCRIPTS := flow/top/top.mk flow/top/libraries.tcl flow/common/settings.mk
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+$(TOP_BUILD)/1_synth.v: export RTL_FILES     := $(TOP_RTL)
+$(TOP_BUILD)/1_synth.v: export ABC_PERIOD_PS := 1250
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(PLL_VIEWS) $(TOP_SLICE_LIBS) flow/common/synth.tcl $(TOP_SCRIPTS)
+	mkdir -p $(@D)/logs $(@D)/reports
+	$(YOSYS) -l $(@D)/logs/1_synth.log -c flow/common/synth.tcl > /dev/null \
+	  || { tail -n 30 $(@D)/logs/1_synth.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Floorplan, power grid, placement
+# -----------------------------------------------------------------------------
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_SLICE_LEF) flow/top/floorplan.tcl $(TOP_SCRIPTS)
+	$(call top_openroad,flow/top/floorplan.tcl,2_floorplan)
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SCRIPTS)
+	$(call top_openroad,flow/top/pdn.tcl,3_pdn)
+
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl $(TOP_SDC) $(TOP_SCRIPTS)
+	$(call top_openroad,flow/top/place.tcl,4_place)
+
+$(TOP_BUILD)/place.png: export IMAGE_DB := 4_place.odb
+$(TOP_BUILD)/place.png: $(TOP_BUILD)/4_place.odb flow/top/image.tcl flow/top/image.py
+	$(call top_openroad,flow/top/image.tcl,image)
+	$(PYTHON_EXE) flow/top/image.py $(TOP_BUILD)/4_place_outlines.txt $@
+
+# The bump feed points follow the grid, so the committed list is rebuilt
+# from the database after a grid change.
+signoff/eri_cluster_bumps.toml: $(TOP_BUILD)/3_pdn.odb flow/top/bumps.py
+	openroad -python -exit -no_splash flow/top/bumps.py $< $@
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-image top-bumps
+top-synth:     $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-pdn:       $(TOP_BUILD)/3_pdn.odb
+top-place:     $(TOP_BUILD)/4_place.odb
+top-image:     $(TOP_BUILD)/place.png
+top-bumps:     signoff/eri_cluster_bumps.toml
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+.PHONY: top-early top-validate
+
+TOP_EARLY_DB ?= $(if $(wildcard $(TOP_BUILD)/4_place.odb),$(TOP_BUILD)/4_place.odb,$(TOP_BUILD)/1_synth.v)
+
+top-validate:
+	$(SIGNOFF) validate signoff/$(TOP).toml
+
+top-early:
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_EARLY_DB) --out $(TOP_BUILD)/signoff_early
