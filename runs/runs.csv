@@ -3,4 +3,5 @@ slice-01,eri_slice,4_place,54666,143.8 x 167.7,52.9,-1070.3,-2092458.8,12.1,not 
 synth-02,eri_slice,1_synth,,,,,,,,,eri_fma did not elaborate in read_slang
 slice-02,eri_slice,4_place,54666,143.8 x 167.7,52.9,-10.3,-181.1,19.4,not run,not routed,test pins cut in the impl mode; netlist of slice-01
 slice-03,eri_slice,4_place,54666,143.8 x 167.7,52.9,-10.3,-181.1,19.4,0,not routed,global stage legalizes; trial global route WNS -59.5 ps
-slice-04,eri_slice,4_place,43362,138.1 x 160.9,53.1,57.8,0.0,11.9,0,not routed,current RTL with clock gates; ICGs kept by scan; trial global route WNS -7.3 ps (reset recovery)
+slice-04,eri_slice,4_place,43362,138.1 x 160.9,53.1,94.5,0.0,10.6,0,not routed,current RTL with clock gates; ICGs kept by scan
+slice-05,eri_slice,4_place_groute,43362,138.1 x 160.9,53.1,55.8,0.0,12.2,0,not routed,trial global route of slice-04: 24% usage, no overflow

@@ -29,5 +29,13 @@ placements that followed (slice-02 onwards) used the netlist of run slice-01.
 3. Not checked
 ==============
 
-No netlist of the new ``eri_fma`` exists, so its cell count and timing are
-unknown.
+No netlist of that ``eri_fma`` was made.
+
+4. Fix
+======
+
+The row counts of the multiplier tree had been turned into a function to let
+Icarus compile the unit, and read_slang cannot unroll loops bounded by that
+function. They are now one plain 40-bit constant sliced by level, which
+elaborates in 0.5 s and compiles in Icarus. Runs slice-04 and slice-05 use a
+netlist of the current RTL (43,362 cells).
