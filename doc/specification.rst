@@ -99,17 +99,21 @@ serves two integral-roots. A bank holds the 81 entries of each root pair
 at word ``(root/2)*81 + e``, with ``e = ((i*3 + j)*3 + k)*3 + l``, which
 uses 243 of its 256 words. The recurrence writes one bank of each pair
 while the products read the other, and the pair swaps at each primitive
-quartet. The recurrence of a quartet costs about 2,600 FMA operations for
-(dd|dd) with five roots, so it ends before the products of the previous
-quartet for every class with 256 or more integrals.
+quartet. The recurrence of a (dd|dd) quartet with five roots takes 3,704,
+2,024 and 1,250 cycles with one, two and three FMA units, measured in the
+slice's unit testbench. It ends before the products of the previous
+quartet for (dd|dd) jobs of about 370, 405 and 375 or more integrals
+respectively, so the sustained workload's 432-integral jobs are
+product-bound. Smaller jobs are limited by the recurrence, not the products.
 
 A job's sums live in the accumulator SRAMs, entry ``index - first``. The
 first quartet of a job writes its sums without reading. A later quartet
 reads, adds and writes, with sums still in flight forwarded, so even a job
-of one integral can accumulate a quartet every cycle. When a job's last
-quartet has been accumulated, its entries are drained over the result link
-while the next job's first quartet proceeds. A first-quartet write to an
-entry waits until that entry has been drained.
+of one integral can accumulate a quartet every cycle. The drain of a job
+follows the writes of its last quartet, which are final, so each entry is
+sent over the result link as soon as its last sum has been written, while
+the next job's first quartet proceeds. A first-quartet write to an entry
+waits until that entry has been drained.
 
 3. Throughput and latency
 =========================
@@ -118,8 +122,11 @@ A slice with U FMA units completes U/2 integral-roots per core cycle. The
 four slices together give 2U integral-roots per cycle, which is 3.2
 billion per second at U = 2 and 800 MHz. A slice stays product-bound when
 the recurrence of the next quartet ends before the products of the current
-one, and the root-weight unit, at about 200 cycles per quartet, keeps four
-slices fed when n times the integral count is at least 800 (n roots).
+one. The root-weight unit takes 251, 316, 381, 446 and 511 cycles for a
+quartet of one to five roots, measured in its unit testbench. Four slices
+with one FMA unit each need a five-root (dd|dd) record every 1,080 cycles on
+average, which it meets. With two units it would need one every 540 cycles,
+which leaves no margin, and three units are beyond it.
 
 The sustained workload uses (dd|dd) in jobs of 432 integrals with one
 primitive per shell. Each job has 2,160 integral-roots and takes
