@@ -214,7 +214,9 @@ JOBS_DONE counts jobs whose last value has been collected from their slice.
 ROOTS counts integral-roots, the count of a job's integrals times its roots
 per quartet times its primitive quartets, and adds a job's whole number at
 the same moment as JOBS_DONE counts it. CYCLES counts core clock cycles
-since the core domain left reset. A read of ROOTS_LO copies both counters
+since the core domain left reset. A core reset clears both counters and
+their snapshot, so ROOTS_HI, CYCLES_LO and CYCLES_HI read zero until the
+first read of ROOTS_LO. A read of ROOTS_LO copies both counters
 into a snapshot in one core cycle, and ROOTS_HI, CYCLES_LO and CYCLES_HI
 return that snapshot, so a throughput figure is taken by reading the four
 in that order.

@@ -44,6 +44,10 @@ module eri_cluster_tb;
   localparam int GROUP_ZERO     = 6;
   localparam int GROUP_SATURATE = 7;
   localparam int GROUP_ORDER    = 8;
+  localparam int GROUP_TINY     = 9;
+  localparam int GROUP_EDGE     = 10;
+  localparam int GROUP_FLAGS    = 11;
+  localparam int GROUP_NEGATED  = 12;
 
   localparam real MIN_RESET_NS  = 160.0;
 
@@ -168,9 +172,11 @@ module eri_cluster_tb;
   // Bench state
   // ---------------------------------------------------------------------------
 
-  logic [259:0] job_file   [JOB_LINES];
-  logic [259:0] table_file [TABLE_LINES];
+  logic [259:0] job_file     [JOB_LINES];
+  logic [259:0] table_file   [TABLE_LINES];
+  logic [259:0] negated_file [TABLE_LINES];
   int           table_beats;
+  int           negated_beats;
 
   int           pool_count;
   int           pool_start [POOL_SIZE];
@@ -291,10 +297,13 @@ module eri_cluster_tb;
 
     for (int i = 0; i < JOB_LINES; i++)
       job_file[i] = '1;
-    for (int i = 0; i < TABLE_LINES; i++)
-      table_file[i] = '1;
+    for (int i = 0; i < TABLE_LINES; i++) begin
+      table_file[i]   = '1;
+      negated_file[i] = '1;
+    end
     $readmemh("tests/cases/jobs.hex", job_file);
     $readmemh("tests/cases/table.hex", table_file);
+    $readmemh("tests/cases/table_negated.hex", negated_file);
     $readmemh("tests/cases/expect.hex", u_monitor.expected);
 
     table_beats = 0;
@@ -302,6 +311,11 @@ module eri_cluster_tb;
       table_beats++;
     if (table_beats < 1024 + 147 || table_file[table_beats - 1][256] != 1'b1)
       fail($sformatf("tests/cases/table.hex holds %0d beats, not a whole table", table_beats));
+    negated_beats = 0;
+    while (negated_beats < TABLE_LINES && negated_file[negated_beats][259:256] != 4'hF)
+      negated_beats++;
+    if (negated_beats < 1024 + 147 || negated_file[negated_beats - 1][256] != 1'b1)
+      fail($sformatf("tests/cases/table_negated.hex holds %0d beats, not a whole table", negated_beats));
 
     // one pool entry per job packet
     pool_count = 0;
@@ -461,15 +475,42 @@ module eri_cluster_tb;
     error_expected = 1;
   endtask
 
-  task automatic load_table();
+  task automatic load_table(input bit negated = 0);
     logic [256:0] packet[$];
-    for (int i = 0; i < table_beats; i++) begin
-      packet.push_back(table_file[i][256:0]);
-      if (table_file[i][256]) begin
+    logic [259:0] line;
+    for (int i = 0; i < (negated ? negated_beats : table_beats); i++) begin
+      line = negated ? negated_file[i] : table_file[i];
+      packet.push_back(line[256:0]);
+      if (line[256]) begin
         push(packet, 0);
         packet.delete();
       end
     end
+  endtask
+
+  // a job header whose range passes the last integral of its class by one
+  task automatic past_range(input int class_index, output logic [256:0] packet[$]);
+    logic [255:0] header;
+    int           total;
+    int           count;
+    total  = shell_size(class_index / 27) * shell_size(class_index / 9 % 3) * shell_size(class_index / 3 % 3)
+           * shell_size(class_index % 3);
+    count  = 1 + class_index % 3;
+    if (count > total)
+      count = total;
+    header          = '0;
+    header[3:0]     = 4'd1;
+    header[15:4]    = 12'hFFE;
+    header[17:16]   = 2'(class_index / 27);
+    header[19:18]   = 2'(class_index / 9 % 3);
+    header[21:20]   = 2'(class_index / 3 % 3);
+    header[23:22]   = 2'(class_index % 3);
+    header[46:36]   = 11'(total + 1 - count);
+    header[56:47]   = 10'(count - 1);
+    packet.delete();
+    packet.push_back({1'b0, header});
+    packet.push_back({1'b0, 256'h0});
+    packet.push_back({1'b0, {8{32'h3F80_0000}}});
   endtask
 
   // rows of ones, for a load that is to be overwritten
@@ -588,6 +629,7 @@ module eri_cluster_tb;
       fail($sformatf("CONFIG reads 0x%08h: 4 slices of 1 to 3 FMA units expected", data));
     apb_expect(PLL_CTRL_ADDR, PLL_CTRL_RESET, "PLL_CTRL after reset");
     wait_core_running(20000.0);
+    expect_snapshot_cleared("after the first reset");
 
     // The table is in once a job behind it is answered. The smoke and mix runs send their jobs right
     // behind the table instead.
@@ -662,6 +704,7 @@ module eri_cluster_tb;
     list.shuffle();
     foreach (list[i])
       send_job(list[i], tag);
+    send_group(GROUP_TINY);
   endtask
 
   task automatic run_backpressure();
@@ -900,6 +943,34 @@ module eri_cluster_tb;
     pool_group(GROUP_SHORT, list);
     foreach (list[i])
       send_job(list[i], tag);
+    wait_jobs_done(50000.0);
+
+    // APB and core resets together return PLL_CTRL to enable 1 and multiplier 8
+    note("APB and core reset together");
+    while (u_apb.busy)
+      #1.0;
+    apb_presetn = 1'b0;
+    assert_core_reset();
+    #(MIN_RESET_NS);
+    apb_presetn = 1'b1;
+    release_core_reset();
+    apb_expect(PLL_CTRL_ADDR, PLL_CTRL_RESET, "first access after an APB and core reset together");
+    pll_mult = 8;
+    wait_core_running(20000.0);
+    expect_snapshot_cleared("after an APB and core reset together");
+    read_counters(roots, cycles_before);
+    measured_from = $realtime;
+    #2000.0;
+    read_counters(roots, cycles_after);
+    check_clock_rate(cycles_after - cycles_before, $realtime - measured_from, 8);
+    send_group(GROUP_SHORT);
+  endtask
+
+  // a core reset clears the snapshot with the counters, so it reads zero until ROOTS_LO is read
+  task automatic expect_snapshot_cleared(input string what);
+    apb_expect(ROOTS_HI_ADDR, 32'h0, $sformatf("ROOTS_HI %s", what));
+    apb_expect(CYCLES_LO_ADDR, 32'h0, $sformatf("CYCLES_LO %s", what));
+    apb_expect(CYCLES_HI_ADDR, 32'h0, $sformatf("CYCLES_HI %s", what));
   endtask
 
   task automatic check_clock_rate(input longint cycles, input real elapsed_ns, input int mult);
@@ -1161,6 +1232,13 @@ module eri_cluster_tb;
     for (int r = 0; r < 2; r++)
       packet.push_back({1'b0, {8{32'h3F80_0000}}});
     send_bad(packet);
+
+    // every class just past its range, and ranges that end on its last integral
+    for (int c = 0; c < 81; c++) begin
+      past_range(c, packet);
+      send_bad(packet);
+    end
+    send_group(GROUP_EDGE);
     send_group(GROUP_SHORT);
     wait_jobs_done(50000.0);
     apb_expect(ERRORS_ADDR, errors_sent, "JOB_ERRORS after discarded packets");
@@ -1218,6 +1296,13 @@ module eri_cluster_tb;
     apb_write(STATUS_ADDR, 32'h0000_0001);
     apb_expect(STATUS_ADDR, 32'h0000_0000, "STATUS after clearing the saturation bit");
 
+    // saturated and clear packets in one contracted job
+    pool_group(GROUP_FLAGS, list);
+    send_job(list[0], tag);
+    wait_jobs_done(50000.0);
+    apb_expect(STATUS_ADDR, 32'h0000_0001, "STATUS after a partly saturated job");
+    apb_write(STATUS_ADDR, 32'h0000_0001);
+
     // a wrong table right behind a job, applied only after it; the load is cut by a core reset
     pool_group(GROUP_ORDER, list);
     send_job(list[0], order_tag);
@@ -1235,6 +1320,12 @@ module eri_cluster_tb;
     send_group(GROUP_SHORT);
     send_group(GROUP_SMOKE);
     send_job(list[0], tag);
+
+    // The generated table has no negative coefficient c0, so jobs run once with negated weight rows.
+    load_table(1);
+    send_group(GROUP_NEGATED);
+    load_table();
+    send_group(GROUP_SMOKE);
   endtask
 
   task automatic run_long_job();
@@ -1262,6 +1353,47 @@ module eri_cluster_tb;
       if (u_monitor.done_time[short_tags[i]] > u_monitor.done_time[long_tag])
         fail($sformatf("short job %03h completed at %0.1f ns, after the long job at %0.1f ns",
                        short_tags[i], u_monitor.done_time[short_tags[i]], u_monitor.done_time[long_tag]));
+    run_bypass();
+  endtask
+
+  // the core clock from ref_clk, set while every reset is asserted
+  task automatic run_bypass();
+    logic [31:0] status;
+    longint      roots;
+    longint      cycles_before;
+    longint      cycles_after;
+    realtime     measured_from;
+
+    note("PLL bypass");
+    while (u_apb.busy)
+      #1.0;
+    assert_all_resets();
+    #(MIN_RESET_NS / 2.0);
+    pll_bypass = 1'b1;
+    #(MIN_RESET_NS / 2.0);
+    release_all_resets();
+    measured_from = $realtime;
+    do begin
+      #200.0;
+      apb_read(PLL_STATUS_ADDR, status);
+      if ($realtime - measured_from > 5000.0)
+        fail($sformatf("PLL_STATUS 0x%08h: core domain still in reset 5 us after the resets in bypass", status));
+    end while (status[2]);
+    if (!status[1])
+      fail($sformatf("PLL_STATUS reads 0x%08h in bypass", status));
+    apb_expect(PLL_CTRL_ADDR, PLL_CTRL_RESET, "PLL_CTRL in bypass");
+    expect_snapshot_cleared("in bypass");
+
+    read_counters(roots, cycles_before);
+    measured_from = $realtime;
+    #5000.0;
+    read_counters(roots, cycles_after);
+    check_clock_rate(cycles_after - cycles_before, $realtime - measured_from, 1);
+
+    // one core cycle takes 10 ns here, so the jobs get a longer limit
+    send_group(GROUP_SMOKE);
+    send_group(GROUP_SHORT);
+    wait_jobs_done(150000.0);
   endtask
 
   task automatic run_four_slices();
@@ -1327,9 +1459,9 @@ module eri_cluster_tb;
     // about three times the simulated length of each run at one FMA unit per slice
     case (test)
       "smoke":        watchdog_ns = 30000.0;
-      "long_job":     watchdog_ns = 50000.0;
+      "long_job":     watchdog_ns = 150000.0;
       "apb_reset":    watchdog_ns = 60000.0;
-      "table":        watchdog_ns = 70000.0;
+      "table":        watchdog_ns = 120000.0;
       "workload":     watchdog_ns = 300000.0;
       "core_reset":   watchdog_ns = 140000.0;
       "all_resets":   watchdog_ns = 150000.0;
