@@ -567,22 +567,82 @@ module eri_dispatch
   );
 
   // ===========================================================================
-  // Record buffers and quartet links
+  // Record staging and quartet links
   // ===========================================================================
 
   logic [57:0] header;
+  logic        header_valid;
 
   assign header = {preload_scale, return_data[56:47], return_data[46:36], return_data[15:4], preload_roots, return_data[23:16], preload_last, preload_first, 4'd1};
+  assign header_valid = return_valid && return_kind == READ_AB;
+
+  // Values gather lane by lane in two staging words used in turn, and a
+  // full word is shifted into the record buffer one cycle later. The word
+  // being shifted in is then never the one written on that edge.
+  logic [1:0]        value_lane;
+  logic [1:0]        value_phase;
+  logic              staging_half;
+  logic [1:0][127:0] staging;
+  logic              commit;
+  logic              commit_half;
+  logic              commit_four;
+  logic [127:0]      commit_word;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      value_lane <= '0;
+      value_phase <= '0;
+      staging_half <= 1'b0;
+      commit <= 1'b0;
+      commit_half <= 1'b0;
+      commit_four <= 1'b0;
+    end else begin
+      commit <= out_valid && value_lane == 2'd3;
+      if (header_valid) begin
+        value_lane <= '0;
+        value_phase <= 2'd1;
+        staging_half <= 1'b0;
+      end else if (out_valid) begin
+        value_lane <= value_lane + 2'd1;
+        if (value_lane == 2'd3) begin
+          value_phase <= value_phase == 2'd2 ? 2'd0 : value_phase + 2'd1;
+          staging_half <= !staging_half;
+          commit_half <= staging_half;
+          commit_four <= value_phase == 2'd0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int half = 0; half < 2; half++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (out_valid && staging_half == 1'(half) && value_lane == 2'(lane)) begin
+          staging[half][32 * lane +: 32] <= out_value;
+        end
+      end
+    end
+  end
+
+  assign commit_word = staging[commit_half];
+
+  // Padding values must be zero, so dropping them loses nothing.
+  always_ff @(posedge core_clk) begin
+    if (out_valid && value_lane == 2'd3 && value_phase != 2'd0) begin
+      assert (out_value == 32'd0);
+    end
+  end
 
   for (genvar slice = 0; slice < 4; slice++) begin : record
     eri_dispatch_record u_record (
       .clk          (core_clk),
       .rst_n        (core_rst_n),
       .test_mode    (test_mode),
-      .header_valid (return_valid && return_kind == READ_AB && record_slice == 2'(slice)),
+      .header_valid (header_valid && record_slice == 2'(slice)),
       .header       (header),
-      .value_valid  (out_valid && record_slice == 2'(slice)),
-      .value        (out_value),
+      .commit       (commit && record_slice == 2'(slice)),
+      .commit_four  (commit_four),
+      .commit_word  (commit_word),
       .record_end   (out_end && record_slice == 2'(slice)),
       .empty        (record_empty[slice]),
       .qin_valid    (qin_valid[slice]),

@@ -34,7 +34,7 @@ module eri_rw_engine
 
   // Stage k of the write pipeline is k + 1 cycles after issue. Stage 1 holds
   // the FMA operands, and the FMA result appears in stage LAST. Every result
-  // is written from stage LAST, so registers are written in program order.
+  // passes stage LAST, so registers are written in program order.
   localparam int unsigned LAST = FMA_LATENCY + 1;
 
   // ===========================================================================
@@ -242,7 +242,7 @@ module eri_rw_engine
   // Register file
   // ===========================================================================
 
-  wire  [63:1][31:0] registers;
+  wire  [63:0][31:0] registers;
   logic [31:0] fma_result;
 
   // preload of R1 .. R20
@@ -266,10 +266,29 @@ module eri_rw_engine
     end
   end
 
-  // write back
-  logic [31:0] write_value;
+  // Results reach the file one cycle after stage LAST through their own
+  // register, which keeps the write fan-out of 63 registers off the FMA
+  // output and its bypass.
+  logic        wb_valid;
+  logic [5:0]  wb_dest;
+  logic [31:0] wb_value;
 
-  assign write_value = wr_side[LAST] ? side_value[LAST] : fma_result;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+    end else begin
+      wb_valid <= wr_valid[LAST];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wb_dest <= wr_dest[LAST];
+    wb_value <= wr_side[LAST] ? side_value[LAST] : fma_result;
+  end
+
+  // R0 is a constant zero, which also keeps every read select at or above
+  // bit 0.
+  assign registers[0] = '0;
 
   // Each register is clocked only when written, which saves an enable
   // multiplexer on every bit. Preloads never meet a write back.
@@ -280,7 +299,7 @@ module eri_rw_engine
 
     assign registers[index] = value;
 
-    assign write_back = wr_valid[LAST] && wr_dest[LAST] == 6'(index);
+    assign write_back = wb_valid && wb_dest == 6'(index);
 
     if (index <= 20) begin : preloaded
       eri_clock_gate u_gate (
@@ -291,7 +310,7 @@ module eri_rw_engine
       );
 
       always_ff @(posedge register_clk) begin
-        value <= write_back ? write_value : load_value[index];
+        value <= write_back ? wb_value : load_value[index];
       end
     end else begin : computed
       eri_clock_gate u_gate (
@@ -302,7 +321,7 @@ module eri_rw_engine
       );
 
       always_ff @(posedge register_clk) begin
-        value <= write_value;
+        value <= wb_value;
       end
     end
   end
@@ -331,7 +350,10 @@ module eri_rw_engine
 
   always_comb begin
     for (int port = 0; port < 3; port++) begin
-      read_value[port] = rr_source[port] == 6'd0 ? 32'd0 : registers[rr_source[port]];
+      read_value[port] = registers[rr_source[port]];
+      if (wb_valid && wb_dest == rr_source[port]) begin
+        read_value[port] = wb_value;
+      end
       for (int stage = LAST; stage >= 1; stage--) begin
         if (wr_valid[stage] && wr_dest[stage] == rr_source[port]) begin
           read_value[port] = stage_value[stage];
@@ -341,7 +363,9 @@ module eri_rw_engine
   end
 
   // An FMA operand whose youngest writer is an FMA one stage short of LAST
-  // is taken from the FMA output in the next cycle.
+  // is taken from the FMA output in the next cycle. This bypass keeps
+  // dependent FMAs four cycles apart. Without it the five-root program takes
+  // about 600 cycles instead of 510.
   always_comb begin
     late_found = '0;
     late_source = '0;
@@ -482,12 +506,15 @@ module eri_rw_engine
     if (!rst_n) begin
       wr_valid <= '0;
       x1_valid <= 1'b0;
-      x1_trow <= 1'b0;
     end else begin
       wr_valid <= {wr_valid[LAST - 1:1], rr_valid && rr_writes};
       x1_valid <= rr_valid;
-      x1_trow <= rr_valid && rr_op == RW_OP_TROW;
     end
+  end
+
+  // rr_valid is low during reset, so this flop needs no reset of its own.
+  always_ff @(posedge clk) begin
+    x1_trow <= rr_valid && rr_op == RW_OP_TROW;
   end
 
   always_ff @(posedge clk) begin
@@ -516,6 +543,6 @@ module eri_rw_engine
     table_row <= row_base + {4'd0, rr_a};
   end
 
-  assign idle = !fetching && !id_valid && !rr_valid && !x1_valid && wr_valid == '0;
+  assign idle = !fetching && !id_valid && !rr_valid && !x1_valid && wr_valid == '0 && !wb_valid;
 
 endmodule

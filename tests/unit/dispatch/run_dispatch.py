@@ -21,6 +21,7 @@ import slice_math  # noqa: E402
 import tables  # noqa: E402
 
 BUILD = os.path.join(ROOT, 'build', 'dispatch_rtl')
+RTL_DIR = os.path.join(ROOT, 'rtl')
 
 RTL = [
     'eri_pkg.sv', 'eri_rw_pkg.sv', 'eri_fma.sv', 'eri_rw_rom.sv', 'eri_rw_const.sv',
@@ -42,13 +43,14 @@ class CheckError(Exception):
 # -----------------------------------------------------------------------------
 
 def build(replace):
-    sources = [replace.get(name, os.path.join(ROOT, 'rtl', name)) for name in RTL]
+    sources = [replace.get(name, os.path.join(RTL_DIR, name)) for name in RTL]
     sources += [os.path.join(ROOT, 'models', name) for name in MODELS]
     sources.append(os.path.join(HERE, 'tb_dispatch.sv'))
     for path in sources:
         if not os.path.exists(path):
             raise CheckError('missing source %s' % path)
     objects = os.path.join(BUILD, 'obj_replaced' if replace else 'obj')
+    os.makedirs(objects, exist_ok=True)
     command = ['verilator', '--binary', '--timing', '-j', '4', '-O2',
                '-Wno-fatal', '-Wno-lint', '-Wno-style',
                '--timescale', '1ns/1ps', '--assert', '--top-module', 'tb_dispatch', '-Mdir', objects,
@@ -503,12 +505,17 @@ SCENARIOS = {
 
 
 def main():
+    global BUILD, RTL_DIR
     parser = argparse.ArgumentParser(description='Dispatcher unit bench')
     parser.add_argument('scenarios', nargs='*', default=list(SCENARIOS))
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--replace', action='append', default=[], metavar='NAME=PATH',
                         help='simulate PATH in place of rtl/NAME, to show that a fault is caught')
+    parser.add_argument('--build', default=BUILD, help='folder for the model and the run logs')
+    parser.add_argument('--rtl', default=RTL_DIR, help='folder of the RTL sources')
     arguments = parser.parse_args()
+    BUILD = os.path.abspath(arguments.build)
+    RTL_DIR = os.path.abspath(arguments.rtl)
     replace = dict(item.split('=', 1) for item in arguments.replace)
 
     failures = 0
