@@ -98,9 +98,12 @@ foreach launch {core_clk noc_clk apb_pclk ref_clk} {
   }
 }
 
-# Lock is asynchronous and has no arc in the PLL's Liberty.
-set_max_delay 1000 -ignore_clock_latency -through [get_pins u_pll/lock]
-set_false_path -hold -through [get_pins u_pll/lock]
+# Lock is asynchronous and has no arc in the PLL's Liberty, so nothing
+# reaches its two synchronisers unless the pin itself starts the paths.
+# OpenSTA warns that the pin is not a valid start point (STA-1554) and
+# still times both synchronisers from it.
+set_max_delay 1000 -ignore_clock_latency -from [get_pins u_pll/lock]
+set_false_path -hold -from [get_pins u_pll/lock]
 
 # -----------------------------------------------------------------------------
 # Asynchronous inputs

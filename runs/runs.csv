@@ -5,3 +5,6 @@ slice-02,eri_slice,4_place,54666,143.8 x 167.7,52.9,-10.3,-181.1,19.4,not run,no
 slice-03,eri_slice,4_place,54666,143.8 x 167.7,52.9,-10.3,-181.1,19.4,0,not routed,global stage legalizes; trial global route WNS -59.5 ps
 slice-04,eri_slice,4_place,43362,138.1 x 160.9,53.1,94.5,0.0,10.6,0,not routed,current RTL with clock gates; ICGs kept by scan
 slice-05,eri_slice,4_place_groute,43362,138.1 x 160.9,53.1,55.8,0.0,12.2,0,not routed,trial global route of slice-04: 24% usage, no overflow
+top-01,eri_cluster,4_place,139964,421.6 x 285.1,82.0,-323.0,-20800.0,,923,not routed,old RTL and a 120 x 140 um slice stand-in; spine widened to 181 um after GPL-0301 at 90 um
+top-02,eri_cluster,4_place,78252,398.6 x 336.4,51.1,-315.3,-8846.0,1.3,,not routed,current RTL on the placed slice's views (ideal clocks); spine 113.6 um from its cell area at 62%
+top-03,eri_cluster,4_place_groute,78252,398.6 x 336.4,51.1,-239.0,-18204.0,13.0,7088,not routed,trial global route of top-02 (3 rip-up iterations); overflow beside the PLL halo and along the south pins

@@ -322,6 +322,204 @@ def check_scan(block, settings):
 
 
 # -----------------------------------------------------------------------------
+# top
+# -----------------------------------------------------------------------------
+
+SLICES = {"u_slice_nw": "MY", "u_slice_sw": "MY", "u_slice_ne": "R0", "u_slice_se": "R0"}
+NOC_CONTROL = {"noc_clk", "noc_rst_n", "noc_in_valid", "noc_in_last", "noc_in_ready",
+               "noc_out_valid", "noc_out_last", "noc_out_ready"}
+NORTH_PREFIXES = ("apb_", "scan_in", "scan_out")
+NORTH_PORTS = {"ref_clk", "core_rst_n", "pll_bypass", "test_mode", "scan_en"}
+PLL_HALO = 10.0
+MOST_CHANNEL = 10.0
+SPINE_UTILIZATION = (45.0, 70.0)
+
+
+def box_um(box, dbu):
+    return [microns(v, dbu) for v in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+
+
+def data_group(name):
+    """Index of a data pin's 32-bit group in the router's order, west to east."""
+    match = re.fullmatch(r"noc_(in|out)_data\[(\d+)\]", name)
+    if not match:
+        return None
+    bit = int(match.group(2))
+    if match.group(1) == "in":
+        return 3 * (bit // 64) + (bit % 64) // 32
+    return 3 * (bit // 32) + 2
+
+
+def check_top_slices(block, dbu):
+    die = box_um(block.getDieArea(), dbu)
+    boxes = {}
+    for name, orient in SLICES.items():
+        inst = block.findInst(name)
+        if inst is None:
+            check(False, f"{name} present")
+            continue
+        boxes[name] = box_um(inst.getBBox(), dbu)
+        check(inst.getOrient() == orient and inst.getPlacementStatus() in ("FIRM", "LOCKED"),
+              f"{name} fixed in {orient}: {inst.getOrient()}, {inst.getPlacementStatus()}")
+    if len(boxes) != 4:
+        return None
+    west = die[0]
+    east = die[2]
+    check(all(abs(boxes[n][0] - west) < FLUSH for n in ("u_slice_nw", "u_slice_sw")),
+          "west slices flush with the west edge")
+    check(all(abs(boxes[n][2] - east) < FLUSH for n in ("u_slice_ne", "u_slice_se")),
+          "east slices flush with the east edge")
+    for side in ("w", "e"):
+        north, south = boxes[f"u_slice_n{side}"], boxes[f"u_slice_s{side}"]
+        gap = north[1] - south[3]
+        check(0.0 < gap <= MOST_CHANNEL + TOLERANCE,
+              f"channel between the {side} slices {gap:.2f} um, within {MOST_CHANNEL:.0f}")
+    spine = [boxes["u_slice_sw"][2], die[1], boxes["u_slice_se"][0], die[3]]
+    check(spine[2] > spine[0], f"spine {spine[2] - spine[0]:.3f} x {spine[3] - spine[1]:.3f} um")
+
+    # Every slice pin lies within its channel's reach of the spine.
+    for name in SLICES:
+        inst = block.findInst(name)
+        far = 0.0
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            ok, x, _ = iterm.getAvgXY()
+            if ok:
+                edge = spine[0] if name.endswith("w") else spine[2]
+                far = max(far, abs(microns(x, dbu) - edge))
+        check(far <= MOST_CHANNEL, f"{name} pins face the spine, farthest {far:.2f} um from it")
+    return spine
+
+
+def check_top_utilization(block, spine, dbu):
+    rows = 0.0
+    for row in block.getRows():
+        x0, y0, x1, y1 = box_um(row.getBBox(), dbu)
+        overlap = min(x1, spine[2]) - max(x0, spine[0])
+        if overlap > 0:
+            rows += overlap * (y1 - y0)
+    cells = 0.0
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        x0, _, x1, _ = box_um(inst.getBBox(), dbu)
+        if x0 >= spine[0] - TOLERANCE and x1 <= spine[2] + TOLERANCE:
+            cells += area(inst, dbu)
+    utilization = 100.0 * cells / rows if rows else 100.0
+    low, high = SPINE_UTILIZATION
+    check(low <= utilization <= high,
+          f"spine utilization {utilization:.1f}% of {rows:.0f} um2 of rows, within {low:.0f} to {high:.0f}%")
+
+
+def check_top_pll(block, dbu):
+    pll = block.findInst("u_pll")
+    if pll is None:
+        check(False, "u_pll present")
+        return
+    die = box_um(block.getDieArea(), dbu)
+    x0, y0, x1, y1 = box_um(pll.getBBox(), dbu)
+    check(abs(y1 - die[3]) < FLUSH, "PLL at the north edge")
+    halo = [x0 - PLL_HALO, y0 - PLL_HALO, x1 + PLL_HALO, min(y1 + PLL_HALO, die[3])]
+    intruders = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        a0, b0, a1, b1 = box_um(inst.getBBox(), dbu)
+        if a0 < halo[2] - TOLERANCE and halo[0] < a1 - TOLERANCE and b0 < halo[3] - TOLERANCE and halo[1] < b1 - TOLERANCE:
+            intruders.append(inst.getName())
+    check(not intruders, f"PLL halo of {PLL_HALO:.0f} um free of cells ({len(intruders)} inside"
+          + (": " + ", ".join(intruders[:3]) if intruders else "") + ")")
+
+    # M1 to M7 are closed over the halo, but for the corridor to the
+    # south pins on M4 and M5.
+    closed = {}
+    for obstruction in block.getObstructions():
+        b = obstruction.getBBox()
+        layer = b.getTechLayer().getName()
+        a0, b0, a1, b1 = box_um(b, dbu)
+        if a0 < halo[2] and halo[0] < a1 and b0 < halo[3] and halo[1] < b1:
+            covered = (min(a1, halo[2]) - max(a0, halo[0])) * (min(b1, halo[3]) - max(b0, halo[1]))
+            closed[layer] = closed.get(layer, 0.0) + covered
+    halo_area = (halo[2] - halo[0]) * (halo[3] - halo[1])
+    full = [l for l in ("M1", "M2", "M3", "M6", "M7") if closed.get(l, 0.0) >= halo_area - 0.01]
+    check(len(full) == 5, f"M1 to M3, M6 and M7 closed over the PLL and its halo: {', '.join(full) or 'none'}")
+    corridor = [l for l in ("M4", "M5") if 0.9 * halo_area <= closed.get(l, 0.0) < halo_area - 0.01]
+    check(len(corridor) == 2, f"M4 and M5 closed but for the pin corridor: {', '.join(corridor) or 'none'}")
+    blockages = [box_um(b.getBBox(), dbu) for b in block.getBlockages()]
+    check(any(b[0] <= halo[0] + TOLERANCE and b[1] <= halo[1] + TOLERANCE and b[2] >= halo[2] - TOLERANCE
+              and b[3] >= halo[3] - TOLERANCE for b in blockages), "placement blockage over the PLL halo")
+
+
+def check_top_pins(block, dbu, limits):
+    die = box_um(block.getDieArea(), dbu)
+    top = LAYER_ORDER.index(limits.get("routing", {}).get("top_layer", "M7"))
+    south, wrong = [], []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        boxes = [b for pin in bterm.getBPins() for b in pin.getBoxes()]
+        if len(boxes) != 1:
+            wrong.append(f"{name} has {len(boxes)} pin shapes")
+            continue
+        x0, y0, x1, y1 = box_um(boxes[0], dbu)
+        if LAYER_ORDER.index(boxes[0].getTechLayer().getName()) > top:
+            wrong.append(f"{name} above the signal layers")
+        if name.startswith("noc_"):
+            if abs(y0 - die[1]) > TOLERANCE:
+                wrong.append(f"{name} off the south edge")
+            south.append(((x0 + x1) / 2, name))
+        elif name.startswith(NORTH_PREFIXES) or name in NORTH_PORTS:
+            if abs(y1 - die[3]) > TOLERANCE:
+                wrong.append(f"{name} off the north edge")
+        else:
+            wrong.append(f"{name} has no planned edge")
+    check(not wrong, "NoC pins south, APB, reference, mode and scan pins north"
+          + (": " + ", ".join(wrong[:5]) if wrong else ""))
+
+    # Group order west to east: six data groups, the control pins, six more.
+    sequence = []
+    for _, name in sorted(south):
+        group = "control" if name in NOC_CONTROL else data_group(name)
+        if not sequence or sequence[-1] != group:
+            sequence.append(group)
+    expected = list(range(6)) + ["control"] + list(range(6, 12))
+    check(sequence == expected, "south pins in the router's order: "
+          + " ".join(str(g) for g in sequence[:16]))
+    bits = {}
+    for x, name in sorted(south):
+        group = data_group(name)
+        if group is not None:
+            bits.setdefault(group, []).append(int(re.search(r"\[(\d+)\]", name).group(1)))
+    check(all(b == sorted(b) for b in bits.values()), "bits rise west to east within each group")
+
+
+def check_top_layers(block, limits, makefile):
+    routing = limits.get("routing", {})
+    text = open(makefile).read()
+    match = re.search(r"MAX_ROUTING_LAYER\s*:?=\s*(\w+)", text)
+    flow_top = match.group(1) if match else None
+    check(flow_top == routing.get("top_layer"), f"flow routes signals to {flow_top}, limit {routing.get('top_layer')}")
+    for name in ("VDD", "VSS", "VDDPLL"):
+        net = block.findNet(name)
+        layers = set()
+        if net is not None:
+            for swire in net.getSWires():
+                for wire in swire.getWires():
+                    if not wire.isVia():
+                        layers.add(wire.getTechLayer().getName())
+        highest = max(layers, key=LAYER_ORDER.index) if layers else None
+        check(highest == routing.get("top_supply_layer") and block.findBTerm(name) is not None,
+              f"{name} grid tops out on {highest}, with a die pin")
+    signal_wires = [n.getName() for n in block.getNets()
+                    if n.getSigType() not in ("POWER", "GROUND") and n.getWire() is not None
+                    and any(LAYER_ORDER.index(l) > LAYER_ORDER.index(routing.get("top_layer", "M7"))
+                            for l in wire_layers(n.getWire()))]
+    check(not signal_wires, f"no signal wire above {routing.get('top_layer')}")
+
+
+# -----------------------------------------------------------------------------
 # main
 # -----------------------------------------------------------------------------
 
@@ -353,7 +551,13 @@ def main(argv):
         check_layers(block, settings, limits)
         check_scan(block, settings)
     else:
-        check(False, "no floorplan checks are written for the top level yet")
+        limits = tomllib.load(open(args.limits or "signoff/eri_cluster.limits.toml", "rb"))
+        spine = check_top_slices(block, dbu)
+        if spine is not None:
+            check_top_utilization(block, spine, dbu)
+        check_top_pll(block, dbu)
+        check_top_pins(block, dbu, limits)
+        check_top_layers(block, limits, args.settings or "flow/top/top.mk")
 
     print(f"check_floorplan: {len(failures)} failed")
     return 1 if failures else 0

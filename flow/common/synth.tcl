@@ -64,7 +64,9 @@ abc -script $abc_script -D $::env(ABC_PERIOD_PS) -constr $constraints \
 # clean-up and ties
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO)
+# One tie cell a constant bit. A single shared cell drove hundreds of pins
+# across the die with slews far past the library's tables.
+hilomap -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO)
 insbuf -buf {*}$::env(MIN_BUFFER)
 
 # reports and netlist

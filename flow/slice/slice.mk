@@ -115,3 +115,28 @@ slice-early:
 
 slice-design:
 	$(SIGNOFF) run signoff/$(SLICE).toml --only lock,design,bench --out build/signoff_bench_slice
+
+# -----------------------------------------------------------------------------
+# abstract for the top
+# -----------------------------------------------------------------------------
+
+# The views are written from the latest placed database as it stands, without
+# rebuilding the slice chain; the stamp follows the database's content. Clocks
+# stay ideal until the slice has a clock tree.
+SLICE_ABSTRACT_DB ?= $(SLICE_BUILD)/4_place.odb
+SLICE_VIEW_FILES  := $(SLICE_BUILD)/eri_slice.lef $(foreach c,ss tt ff,$(SLICE_BUILD)/eri_slice_$(c).lib)
+
+$(SLICE_BUILD)/abstract.stamp: FORCE
+	@test -f $(SLICE_ABSTRACT_DB) || { echo "no placed slice at $(SLICE_ABSTRACT_DB): make slice-place first"; exit 1; }
+	@{ sha256sum $(SLICE_ABSTRACT_DB) flow/slice/abstract.tcl $(SLICE_SDC) $(SLICE_MACRO_LIBS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# One openroad session a corner
+$(SLICE_VIEW_FILES) &: export ABSTRACT_DB := $(SLICE_ABSTRACT_DB)
+$(SLICE_VIEW_FILES) &: $(SLICE_BUILD)/abstract.stamp
+	export ABSTRACT_CORNER=ss CORNER_LIBS="$(SLOW_LIBS)"; $(call slice_openroad,flow/slice/abstract.tcl,abstract_ss)
+	export ABSTRACT_CORNER=tt CORNER_LIBS="$(call corner_libs,TT)"; $(call slice_openroad,flow/slice/abstract.tcl,abstract_tt)
+	export ABSTRACT_CORNER=ff CORNER_LIBS="$(FAST_LIBS)"; $(call slice_openroad,flow/slice/abstract.tcl,abstract_ff)
+
+.PHONY: slice-abstract
+slice-abstract: $(SLICE_VIEW_FILES)

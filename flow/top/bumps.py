@@ -44,8 +44,10 @@ def main():
     width = die.xMax() / dbu
     height = die.yMax() / dbu
 
-    columns = range(-int(centre_x // PITCH), int((width - centre_x) // PITCH) + 1)
-    rows = range(-int(centre_y // PITCH), int((height - centre_y) // PITCH) + 1)
+    # Only bumps whose pad lies wholly on the die are counted.
+    reach = PAD / 2
+    columns = range(-int((centre_x - reach) // PITCH), int((width - reach - centre_x) // PITCH) + 1)
+    rows = range(-int((centre_y - reach) // PITCH), int((height - reach - centre_y) // PITCH) + 1)
     wires = {name: straps(block, name) for name in ("VDD", "VSS", "VDDPLL")}
     sources = {name: [] for name in wires}
 

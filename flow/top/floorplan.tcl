@@ -37,17 +37,57 @@ proc instances_of {master_name} {
 # Outline
 # -----------------------------------------------------------------------------
 
-# The spine width is a whole number of 0.432 um steps, the common multiple of
-# the site width and the M5 pitch. North and south slices are 18 cell rows
-# apart.
+# The die is two slices high and two slices plus the spine wide. The spine
+# width follows from the spine's own cell area in the netlist:
+#   cells    cell area at synthesis, grown by 20% for the clock tree, hold
+#            and timing repair (8 to 24% seen on ASAP7 blocks)
+#   target   62% of the free row area at placement
+#   blocked  tables and crossings with their tap halos (2.16 um each side,
+#            1.08 um above and below), and the PLL with its 10 um halo
+#   width    (cells / 0.62 + blocked) / die height, rounded up to a whole
+#            0.432 um step, the common multiple of the site and M5 pitch
+# The north slices stand on a 2.16 um step (rows and M4 tracks together), at
+# least 4.32 um above the south ones, which keeps that plain channel under
+# the 10 um limit.
 lassign [master_size eri_slice] slice_width slice_height
-set spine_width $::env(SPINE_WIDTH)
-set slice_gap 4.86
+lassign [master_size eri_pll] pll_width pll_height
+set pll_halo 10.0
+set growth 1.20
+set target_utilization 0.62
+
+set cell_area 0.0
+set blocked_area [expr {($pll_width + 2 * $pll_halo) * ($pll_height + $pll_halo)}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + $width * $height}]
+  } elseif {[$master getName] ni {eri_slice eri_pll}} {
+    set blocked_area [expr {$blocked_area + ($width + 4.32) * ($height + 2.16)}]
+  }
+}
+
+set north_y [expr {ceil(($slice_height + 4.32) / 2.16) * 2.16}]
+set slice_gap [expr {$north_y - $slice_height}]
+# The die ends on a whole row.
+set die_height [expr {ceil(($north_y + $slice_height) / 0.27) * 0.27}]
+set spine_area [expr {$cell_area * $growth / $target_utilization + $blocked_area}]
+set spine_width [expr {ceil($spine_area / $die_height / 0.432) * 0.432}]
 set die_width [expr {2 * $slice_width + $spine_width}]
-set die_height [expr {2 * $slice_height + $slice_gap}]
 set spine_west $slice_width
 set spine_east [expr {$slice_width + $spine_width}]
 set spine_centre [expr {($spine_west + $spine_east) / 2}]
+
+set file [open $::env(BUILD_DIR)/reports/floorplan.txt w]
+puts $file [format "slice outline     %8.3f x %.3f um" $slice_width $slice_height]
+puts $file [format "spine cell area   %8.1f um2 at synthesis" $cell_area]
+puts $file [format "blocked in spine  %8.1f um2" $blocked_area]
+puts $file [format "spine             %8.3f x %.3f um" $spine_width $die_height]
+puts $file [format "slice channel     %8.3f um" $slice_gap]
+puts $file [format "die               %8.3f x %.3f um (plan 330 x 285)" $die_width $die_height]
+close $file
+puts [exec cat $::env(BUILD_DIR)/reports/floorplan.txt]
 
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 $die_width $die_height] \
@@ -69,18 +109,39 @@ foreach row [$block getRows] {
 # -----------------------------------------------------------------------------
 
 # West slices are mirrored so that every slice faces the spine with its ports.
-set north_y [expr {$slice_height + $slice_gap}]
 place_macro -macro_name u_slice_sw -location [list 0 0] -orientation MY
 place_macro -macro_name u_slice_nw -location [list 0 $north_y] -orientation MY
 place_macro -macro_name u_slice_se -location [list $spine_east 0] -orientation R0
 place_macro -macro_name u_slice_ne -location [list $spine_east $north_y] -orientation R0
 
+# The slice's abstract carries only the shapes it has at placement, and the
+# slice routes on M1 to M5 later. The top keeps off those layers over every
+# slice, but for a 0.6 um strip of M4 along the spine-facing edge, where the
+# slice pins are reached.
+set tech [ord::get_db_tech]
+set pin_strip 0.6
+foreach name {u_slice_sw u_slice_nw u_slice_se u_slice_ne} {
+  set box [[$block findInst $name] getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  foreach layer_name {M1 M2 M3 M4 M5} {
+    set lx0 $x0
+    set lx1 $x1
+    if {$layer_name eq "M4"} {
+      if {$x0 == 0} {
+        set lx1 [expr {$x1 - [um $pin_strip]}]
+      } else {
+        set lx0 [expr {$x0 + [um $pin_strip]}]
+      }
+    }
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] $lx0 [$box yMin] $lx1 [$box yMax]
+  }
+}
+
 # -----------------------------------------------------------------------------
 # PLL
 # -----------------------------------------------------------------------------
 
-set pll_halo 10.0
-lassign [master_size eri_pll] pll_width pll_height
 set pll_x [expr {$spine_centre - $pll_width / 2}]
 set pll_y [expr {$die_height - $pll_height}]
 place_macro -macro_name u_pll -location [list $pll_x $pll_y] -orientation R0
@@ -115,7 +176,6 @@ set corridor_x0 [expr {$pin_x0 - 1.0}]
 set corridor_x1 [expr {$pin_x1 + 1.0}]
 set corridor_y1 [expr {$pll_y0 + 1.0}]
 
-set tech [ord::get_db_tech]
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
   set layer [$tech findLayer $layer_name]
   if {$layer_name in {M4 M5}} {

@@ -9,9 +9,6 @@ VIEWS_BUILD ?= build/views
 TOP_JSON    := design.json
 TOP_SDC     := constraints/eri_cluster.sdc
 
-# Spine width between the slices, in whole 0.432 um steps
-TOP_SPINE_WIDTH ?= 90.288
-
 # RTL from the design description, without the slice's own files
 ifeq ($(origin TOP_RTL),undefined)
 TOP_RTL = $(shell $(PYTHON) flow/top/top_rtl.py $(TOP_JSON) $(SLICE_JSON))
@@ -26,17 +23,21 @@ PLL_VIEWS := $(VIEWS_BUILD)/eri_pll.lef $(foreach c,ss tt ff,$(VIEWS_BUILD)/eri_
 $(PLL_VIEWS) &: views/make_pll_views.py
 	$(PYTHON) views/make_pll_views.py --out $(VIEWS_BUILD)
 
-# The top uses the planned-outline stand-in until the slice flow has written
-# its own views: make SLICE_VIEWS=built
-SLICE_VIEWS ?= abstract
-ifeq ($(SLICE_VIEWS),abstract)
+# The top reads the slice views written from the placed slice (make
+# slice-abstract). The planned-outline stand-in remains only as a fallback
+# for a checkout without a placed slice: make SLICE_VIEWS=stand-in
+SLICE_VIEWS ?= built
+ifeq ($(SLICE_VIEWS),stand-in)
+$(warning eri_cluster: slice views are the 120 x 140 um stand-in, not the placed slice)
 TOP_SLICE_LEF  := $(VIEWS_BUILD)/eri_slice_abstract.lef
 TOP_SLICE_LIBS := $(foreach c,ss tt ff,$(VIEWS_BUILD)/eri_slice_abstract_$(c).lib)
 $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS) &: views/make_slice_abstract.py
 	$(PYTHON) views/make_slice_abstract.py --out $(VIEWS_BUILD)
+else ifeq ($(SLICE_VIEWS),built)
+TOP_SLICE_LEF  := $(SLICE_BUILD)/eri_slice.lef
+TOP_SLICE_LIBS := $(foreach c,ss tt ff,$(SLICE_BUILD)/eri_slice_$(c).lib)
 else
-TOP_SLICE_LEF  := build/eri_slice/eri_slice.lef
-TOP_SLICE_LIBS := $(foreach c,ss tt ff,build/eri_slice/eri_slice_$(c).lib)
+$(error SLICE_VIEWS must be built or stand-in, not $(SLICE_VIEWS))
 endif
 
 .PHONY: views
@@ -61,8 +62,8 @@ $(TOP_BUILD)/%: export SDC_FILE         := $(TOP_SDC)
 $(TOP_BUILD)/%: export SDC_MODE         := func
 $(TOP_BUILD)/%: export OUTBOUND_PATTERN := *u_noc_out*
 $(TOP_BUILD)/%: export MAX_ROUTING_LAYER := M7
-$(TOP_BUILD)/%: export SPINE_WIDTH      := $(TOP_SPINE_WIDTH)
 $(TOP_BUILD)/%: export PLACE_DENSITY    := 0.65
+$(TOP_BUILD)/%: export PORT_BUFFER      := BUFx4_ASAP7_75t_L
 
 top_openroad = mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports; \
   $(OPENROAD) $(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 \
@@ -76,7 +77,9 @@ TOP_SCRIPTS := flow/top/top.mk flow/top/libraries.tcl flow/common/settings.mk
 
 $(TOP_BUILD)/1_synth.v: export RTL_FILES     := $(TOP_RTL)
 $(TOP_BUILD)/1_synth.v: export ABC_PERIOD_PS := 1250
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(PLL_VIEWS) $(TOP_SLICE_LIBS) flow/common/synth.tcl $(TOP_SCRIPTS)
+# The slice's Liberty gives synthesis only its ports, which are fixed, so a
+# new slice view does not call for a new netlist.
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(PLL_VIEWS) flow/common/synth.tcl flow/common/settings.mk | $(TOP_SLICE_LIBS)
 	mkdir -p $(@D)/logs $(@D)/reports
 	$(YOSYS) -l $(@D)/logs/1_synth.log -c flow/common/synth.tcl > /dev/null \
 	  || { tail -n 30 $(@D)/logs/1_synth.log; exit 1; }
@@ -91,7 +94,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_SLICE_LEF) flow/top/f
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SCRIPTS)
 	$(call top_openroad,flow/top/pdn.tcl,3_pdn)
 
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl $(TOP_SDC) $(TOP_SCRIPTS)
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SCRIPTS)
 	$(call top_openroad,flow/top/place.tcl,4_place)
 
 $(TOP_BUILD)/place.png: export IMAGE_DB := 4_place.odb
@@ -99,29 +102,40 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/4_place.odb flow/top/image.tcl flow/top/ima
 	$(call top_openroad,flow/top/image.tcl,image)
 	$(PYTHON_EXE) flow/top/image.py $(TOP_BUILD)/4_place_outlines.txt $@
 
+# Trial global route for congestion; no stage reads its result.
+$(TOP_BUILD)/reports/place_congestion.rpt: $(TOP_BUILD)/4_place.odb flow/top/congestion.tcl
+	$(call top_openroad,flow/top/congestion.tcl,4_place_groute)
+
 # The bump feed points follow the grid, so the committed list is rebuilt
 # from the database after a grid change.
 signoff/eri_cluster_bumps.toml: $(TOP_BUILD)/3_pdn.odb flow/top/bumps.py
 	openroad -python -exit -no_splash flow/top/bumps.py $< $@
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-image top-bumps
+.PHONY: top-synth top-floorplan top-pdn top-place top-image top-bumps top-congestion
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn:       $(TOP_BUILD)/3_pdn.odb
 top-place:     $(TOP_BUILD)/4_place.odb
 top-image:     $(TOP_BUILD)/place.png
 top-bumps:     signoff/eri_cluster_bumps.toml
+top-congestion: $(TOP_BUILD)/reports/place_congestion.rpt
 
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
-.PHONY: top-early top-validate
-
-TOP_EARLY_DB ?= $(if $(wildcard $(TOP_BUILD)/4_place.odb),$(TOP_BUILD)/4_place.odb,$(TOP_BUILD)/1_synth.v)
+.PHONY: top-early top-validate top-check
 
 top-validate:
 	$(SIGNOFF) validate signoff/$(TOP).toml
 
-top-early:
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_EARLY_DB) --out $(TOP_BUILD)/signoff_early
+# floorplan targets on the placed top
+TOP_CHECK_DB ?= $(TOP_BUILD)/4_place.odb
+top-check:
+	openroad -python -exit -no_splash scripts/check_floorplan.py -- --level top --db $(TOP_CHECK_DB)
+
+# CI does not place the top, so its early check reads the synthesized
+# netlist. A placed database can be given instead: make TOP_EARLY_DB=...
+TOP_EARLY_DB ?= $(TOP_BUILD)/1_synth.v
+top-early: $(TOP_EARLY_DB)
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_EARLY_DB) --out $(TOP_BUILD)/signoff_early -j $(THREADS)
