@@ -33,6 +33,25 @@ accepted from 1 to 3 and is set once, after the first synthesis, to the
 value whose slice cell count lies nearest 26,000. The ports, packets and
 registers are given in the ERI cluster interface document.
 
+The first synthesis of the full RTL gave the counts below (Yosys with the
+project's synthesis script, slow-corner libraries, before scan and
+placement). The slice comes nearest 26,000 at one FMA unit, so
+``FMA_UNITS`` is 1, and the cluster completes 2 integral-roots per core
+cycle, 1.6 billion per second, half the figure of the plan at two units.
+
+================================ ============ ============ =============
+Level                            Planned      FMA_UNITS=1  FMA_UNITS=2
+================================ ============ ============ =============
+Slice                            26,000       43,362       70,904
+Spine's own logic                16,000       78,252       ..
+Cluster (four slices and spine)  120,000      251,700      ..
+================================ ============ ============ =============
+
+Each FP32 FMA pipeline takes about 6,500 cells, and a slice has two per
+unit. The spine holds a third of its cells in the root-weight engine (its
+64-entry register file, FMA and program ROM) and a sixth in the four
+one-record buffers that let the engine run ahead of the slices.
+
 2. Operation
 ============
 
@@ -341,14 +360,17 @@ outbound FIFO holds 64 beats, seven whole packets of nine beats.
 7. Floorplan
 ============
 
-The cluster is about 330 um wide and 285 um high. Two slices sit on each
-side of a vertical spine about 90 um wide. The east slices are placed R0
+The plan gives about 330 x 285 um with a 90 um spine. At the sizes above the
+slice's outline is 142.5 x 165.6 um with its margins, and the spine's cells
+need 113.6 um of width at 62% utilisation, so the die is 398.6 x 336.4 um.
+Two slices sit on each side of the vertical spine. The east slices are placed R0
 and the west slices MY, so every slice's ports face the spine. Channels
 between slices and spine are at most 10 um.
 
 A slice's outline is fixed at RTL freeze from 53% utilisation of its cells
 and macros over the core. The plan expects about 120 x 140 um. The six
-banks and four accumulators take 5,337 um^2. Macros are not crossed
+banks and four accumulators take 5,337 um^2 and the cells 6,331 um^2, which
+gives a core of 138.1 x 160.9 um. Macros are not crossed
 horizontally inside a slice, because they block M1 to M4 and the slice
 routes only to M5, so each macro sits on the slice's perimeter with its
 pin edge facing the logic. The ping banks sit along the north edge and the
