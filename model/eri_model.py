@@ -87,7 +87,7 @@ def make_job(tag, shells, centers, primitives, first=0, count=0):
 
 
 def is_error(job):
-    """True when the dispatcher discards the job (contract job-error rules)."""
+    """True when the dispatcher discards the job (job-error rules of the interface document)."""
     if not job.valid_shells():
         return True
     if any(not 1 <= len(shell) <= MAX_SHELL_PRIMITIVES for shell in job.primitives):
