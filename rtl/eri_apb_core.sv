@@ -33,6 +33,12 @@ module eri_apb_core (
   logic        request_core;
   logic        apb_up_core;
   logic [2:0]  settle;
+  logic        pending;
+  logic        capture;
+  logic        captured;
+  logic [11:0] address_core;
+  logic        write_core;
+  logic [31:0] data_core;
   logic        serve;
   logic        write;
   logic [7:0]  scale_index;
@@ -77,8 +83,30 @@ module eri_apb_core (
 
   // The acknowledge has no reset. A request that arrives while the core
   // side settles, or while the APB side is down, is absorbed unserved.
-  assign serve = core_up & apb_up_core & (request_core != ack);
-  assign write = serve & command_write;
+  assign pending = core_up & apb_up_core & (request_core != ack);
+
+  // The command is taken into this domain in the first cycle of a request
+  // and served from that copy in the next, so no decode hangs on the
+  // crossing.
+  assign capture = pending & ~captured;
+  assign serve = pending & captured;
+  assign write = serve & write_core;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      captured <= 1'b0;
+    end else begin
+      captured <= capture;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (capture) begin
+      address_core <= command_address;
+      write_core <= command_write;
+      data_core <= command_data;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_up || !apb_up_core) begin
@@ -92,8 +120,8 @@ module eri_apb_core (
   // Registers
   // -----------------------------------------------------------------------------
 
-  assign scale_index = command_address[9:2];
-  assign scale_access = command_address[11:10] == 2'b01;
+  assign scale_index = address_core[9:2];
+  assign scale_access = address_core[11:10] == 2'b01;
 
   // An event in the cycle of a clear sets its bit again.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -103,12 +131,12 @@ module eri_apb_core (
     end else begin
       if (saturation) begin
         saturation_seen <= 1'b1;
-      end else if (write && command_address == 12'h020 && command_data[0]) begin
+      end else if (write && address_core == 12'h020 && data_core[0]) begin
         saturation_seen <= 1'b0;
       end
       if (job_error) begin
         error_seen <= 1'b1;
-      end else if (write && command_address == 12'h020 && command_data[1]) begin
+      end else if (write && address_core == 12'h020 && data_core[1]) begin
         error_seen <= 1'b0;
       end
     end
@@ -137,7 +165,7 @@ module eri_apb_core (
     if (!core_rst_n) begin
       roots_high <= '0;
       cycles_snapshot <= '0;
-    end else if (serve && !command_write && command_address == 12'h030) begin
+    end else if (serve && !write_core && address_core == 12'h030) begin
       roots_high <= roots[63:32];
       cycles_snapshot <= cycles;
     end
@@ -152,7 +180,7 @@ module eri_apb_core (
     end else if (write && scale_access) begin
       for (int index = 0; index < CLASSES; index++) begin
         if (scale_index == 8'(index)) begin
-          scale[index] <= command_data[7:0];
+          scale[index] <= data_core[7:0];
         end
       end
     end
@@ -167,7 +195,7 @@ module eri_apb_core (
       if (scale_access) begin
         read_data <= {24'd0, scale[scale_index[6:0]]};
       end else begin
-        case (command_address[7:0])
+        case (address_core[7:0])
           8'h20: read_data <= {30'd0, error_seen, saturation_seen};
           8'h24: read_data <= jobs_done;
           8'h28: read_data <= job_errors;

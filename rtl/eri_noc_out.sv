@@ -64,6 +64,14 @@ module eri_noc_out (
   logic [1:0]   buffer_head;
   logic [1:0]   buffer_tail;
   logic [2:0]   buffer_count;
+  logic         port_full;
+  logic [127:0] port_data;
+  logic         port_last;
+  logic [6:0]   port_after;
+  logic         port_take;
+  logic         port_from_buffer;
+  logic         port_from_fetch;
+  logic [2:0]   held;
   logic [3:0]   beats_left;
   logic         arrive;
   logic         arrive_last;
@@ -226,13 +234,15 @@ module eri_noc_out (
       read_pointer <= '0;
       read_gray <= '0;
     end else if (send && noc_out_last) begin
-      read_pointer <= buffer_after[buffer_head];
-      read_gray <= buffer_after[buffer_head] ^ (buffer_after[buffer_head] >> 1);
+      read_pointer <= port_after;
+      read_gray <= port_after ^ (port_after >> 1);
     end
   end
 
-  // Fetch ahead while the read pipeline and the four-entry buffer have room.
-  assign fetch = noc_up & (fetch_pointer != write_pointer_noc) & (in_flight + buffer_count < 3'd4);
+  // Fetch ahead while the read pipeline, the port register and the buffer
+  // behind it have room for four beats.
+  assign held = 3'(port_full) + buffer_count;
+  assign fetch = noc_up & (fetch_pointer != write_pointer_noc) & (in_flight + held < 3'd4);
 
   always_ff @(posedge noc_clk or negedge noc_rst_n) begin
     if (!noc_rst_n) begin
@@ -271,25 +281,52 @@ module eri_noc_out (
     end
   end
 
-  // output buffer
+  // The port register drives the outputs straight, so the beat select stays
+  // behind it. It takes the buffer's head first, and an arriving beat
+  // directly when the buffer is empty.
+  assign port_take = !port_full || send;
+  assign port_from_buffer = port_take && buffer_count != 3'd0;
+  assign port_from_fetch = port_take && buffer_count == 3'd0 && arrive;
+
+  always_ff @(posedge noc_clk or negedge noc_rst_n) begin
+    if (!noc_rst_n) begin
+      port_full <= 1'b0;
+    end else if (port_take) begin
+      port_full <= port_from_buffer || port_from_fetch;
+    end
+  end
+
+  always_ff @(posedge noc_clk) begin
+    if (port_from_buffer) begin
+      port_data <= buffer_data[buffer_head];
+      port_last <= buffer_last[buffer_head];
+      port_after <= buffer_after[buffer_head];
+    end else if (port_from_fetch) begin
+      port_data <= fetch_data;
+      port_last <= arrive_last;
+      port_after <= fetch_after[1];
+    end
+  end
+
+  // buffer behind the port register
   always_ff @(posedge noc_clk or negedge noc_rst_n) begin
     if (!noc_rst_n) begin
       buffer_head <= '0;
       buffer_tail <= '0;
       buffer_count <= '0;
     end else begin
-      if (arrive) begin
+      if (arrive && !port_from_fetch) begin
         buffer_tail <= buffer_tail + 2'd1;
       end
-      if (send) begin
+      if (port_from_buffer) begin
         buffer_head <= buffer_head + 2'd1;
       end
-      buffer_count <= buffer_count + 3'(arrive) - 3'(send);
+      buffer_count <= buffer_count + 3'(arrive && !port_from_fetch) - 3'(port_from_buffer);
     end
   end
 
   always_ff @(posedge noc_clk) begin
-    if (arrive) begin
+    if (arrive && !port_from_fetch) begin
       buffer_data[buffer_tail] <= fetch_data;
       buffer_last[buffer_tail] <= arrive_last;
       buffer_after[buffer_tail] <= fetch_after[1];
@@ -304,8 +341,8 @@ module eri_noc_out (
     end
   end
 
-  assign noc_out_valid = send_enable & (buffer_count != 3'd0);
-  assign noc_out_last = buffer_last[buffer_head] & (buffer_count != 3'd0);
-  assign noc_out_data = buffer_data[buffer_head];
+  assign noc_out_valid = send_enable & port_full;
+  assign noc_out_last = port_last & port_full;
+  assign noc_out_data = port_data;
 
 endmodule
