@@ -55,8 +55,10 @@ Port                         Dir   Width Domain       Function
 
 Both NoC streams transfer a beat on a rising edge of ``noc_clk`` at which
 valid and ready are both high. ``noc_in_ready`` and ``noc_out_valid`` are
-low while the NoC domain or the core domain is in reset. Static pins change
-only while every reset is asserted.
+low while the NoC domain or the core domain is in reset. The outbound data,
+last and valid come from a port register, so the router sees them one
+register and one gate from ``noc_clk``. Static pins change only while every
+reset is asserted.
 
 Scan chain ``4*s + c`` is chain ``c`` of slice ``s``, with the slices in the
 order ``u_slice_nw``, ``u_slice_sw``, ``u_slice_ne``, ``u_slice_se``.
@@ -203,7 +205,8 @@ to 80 for (dd|dd). Unused bits read zero and are ignored on write.
 
 An access to a core-domain register is carried to the core clock by a
 request and acknowledge handshake, and ``apb_pready`` stays low until the
-core side answers. While the core domain is in reset such an access ends
+core side answers. The core side copies the command into its own domain in
+the first core cycle of the request and serves it in the next. While the core domain is in reset such an access ends
 with ``apb_pslverr``, a write changes nothing and a read returns zero.
 PLL_CTRL is carried to ``ref_clk`` the same way. A write to PLL_CTRL is
 accepted only while the core domain is in reset. At any other time it ends

@@ -48,7 +48,9 @@ module eri_apb_core (
   logic        error_seen;
   logic [31:0] jobs_done;
   logic [31:0] job_errors;
-  logic [63:0] roots;
+  logic [31:0] roots_low;
+  logic [31:0] roots_upper;
+  logic        roots_carry;
   logic [63:0] cycles;
   logic [31:0] roots_high;
   logic [63:0] cycles_snapshot;
@@ -147,13 +149,19 @@ module eri_apb_core (
     if (!core_rst_n) begin
       jobs_done <= '0;
       job_errors <= '0;
-      roots <= '0;
+      roots_low <= '0;
+      roots_upper <= '0;
+      roots_carry <= 1'b0;
       cycles <= '0;
     end else begin
       if (job_done) begin
         jobs_done <= jobs_done + 32'd1;
-        roots <= roots + 64'(job_done_roots);
       end
+      // The carry out of the low word reaches the upper word a cycle later,
+      // which keeps the 64-bit add out of one cycle. The count is the upper
+      // word plus the pending carry, then the low word.
+      {roots_carry, roots_low} <= {1'b0, roots_low} + (job_done ? 33'(job_done_roots) : 33'd0);
+      roots_upper <= roots_upper + 32'(roots_carry);
       if (job_error) begin
         job_errors <= job_errors + 32'd1;
       end
@@ -166,7 +174,7 @@ module eri_apb_core (
       roots_high <= '0;
       cycles_snapshot <= '0;
     end else if (serve && !write_core && address_core == 12'h030) begin
-      roots_high <= roots[63:32];
+      roots_high <= roots_upper + 32'(roots_carry);
       cycles_snapshot <= cycles;
     end
   end
@@ -199,7 +207,7 @@ module eri_apb_core (
           8'h20: read_data <= {30'd0, error_seen, saturation_seen};
           8'h24: read_data <= jobs_done;
           8'h28: read_data <= job_errors;
-          8'h30: read_data <= roots[31:0];
+          8'h30: read_data <= roots_low;
           8'h34: read_data <= roots_high;
           8'h38: read_data <= cycles_snapshot[31:0];
           8'h3c: read_data <= cycles_snapshot[63:32];

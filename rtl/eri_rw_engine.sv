@@ -348,24 +348,25 @@ module eri_rw_engine
 
   assign rr_source = {rr_c, rr_b, rr_a};
 
-  // The file is read in decode, ahead of issue, with the preload and the
-  // write back of that cycle applied in their own order. Register read then
-  // only forwards from the pipeline, which keeps the 64-way select off the
-  // range reduction path.
+  // The file is read in decode, ahead of issue, with that cycle's write back
+  // applied. Register read then only forwards from the pipeline, which keeps
+  // the 64-way select off the range reduction path. Preloads come only while
+  // the engine is idle, before its first fetch, so decode never meets one.
   logic [2:0][31:0] file_value;
   logic [2:0][31:0] early_value;
 
   always_comb begin
     for (int port = 0; port < 3; port++) begin
       early_value[port] = registers[id_source[port]];
-      for (int index = 1; index <= 20; index++) begin
-        if (load_write[index] && id_source[port] == 6'(index)) begin
-          early_value[port] = load_value[index];
-        end
-      end
       if (wb_valid && wb_dest == id_source[port]) begin
         early_value[port] = wb_value;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(load_valid && id_valid));
     end
   end
 
