@@ -65,6 +65,20 @@ sdc  = ["constraints/eri_cluster.sdc"]
 vars = { SDC_MODE = "shift" }
 
 # -----------------------------------------------------------------------------
+# scan
+# -----------------------------------------------------------------------------
+
+# The slices bring their own chains. The spine's flops become scan flops or
+# get a scan mux on the database, and its four chains are stitched there
+# from scan_in[19:16] to scan_out[19:16].
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]",
+          "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]"]
+stage  = "layout"
+reason = "spine scan flops, scan muxes and chains are added on the database after synthesis"
+
+# -----------------------------------------------------------------------------
 # port budgets
 # -----------------------------------------------------------------------------
 
@@ -124,3 +138,43 @@ from     = [
 ]
 gated_by = ["test_mode"]
 reason   = "two-stage synchronisers; the Gray pointers and toggle words change one bit per transfer"
+
+# -----------------------------------------------------------------------------
+# coverage bench
+# -----------------------------------------------------------------------------
+
+# Special values, table patches, every register, odd resets and a closed
+# outbound port, checked against the model's vectors in tests/coverage/cases.
+[[extra_bench]]
+top      = "eri_cluster_cov_tb"
+files    = [
+  "models/eri_pll.sv",
+  "models/fakeram7_256x256.v",
+  "models/fakeram_256x64.v",
+  "models/fakeregfile_128x64.v",
+  "models/fakeregfile_64x64.v",
+  "tb/eri_noc_source.sv",
+  "tb/eri_result_monitor.sv",
+  "tb/eri_apb_master.sv",
+  "tests/coverage/eri_cluster_cov_tb.sv",
+]
+plusargs = ["+test=special", "+test=registers", "+test=stall", "+test=reset_overlap"]
+
+# -----------------------------------------------------------------------------
+# coverage exclusions
+# -----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "eri_apb_core"
+text   = ["default: read_data <= '0;"]
+reason = "eri_apb_regs loads the command address only when it toggles a request, and toggles the next one only after the core side has answered or gone down, so every access the core side serves holds one of the seven status and counter addresses or a SCALE address"
+
+[[coverage.exclude]]
+module = "eri_slice_lane"
+text   = ["if (early && time_count == early_time) begin"]
+reason = "early is set only with three FMA units and FMA_UNITS is 1, so the early read of lane 2 never happens; the exclusion must go if FMA_UNITS becomes 3"
+
+[[coverage.exclude]]
+module = "eri_slice_prod"
+text   = ["candidate_offset == 10'd0 && queue_valid == 2'b11"]
+reason = "eri_dispatch gives a slice a third job only after the collector has published the last value of the oldest one, which has by then left the drain queue, so no last quartet starts with both queue slots full"

@@ -92,9 +92,9 @@ only its SIGNOFF PASS counts as signed off.
 
 The test command, which CI runs through `.ci/run`, is
 
-    signoff run signoff/eri_cluster.toml --only lock,design,bench,mutants
+    signoff run signoff/eri_cluster.toml --only lock,design,bench,coverage,mutants
 
-and the same for `signoff/eri_slice.toml` with `--only lock,design,bench`.
+and the same for `signoff/eri_slice.toml` with `--only lock,design,bench,coverage`.
 CI also runs the slice through global placement, the floorplan check and
 `signoff run --early` on both levels.
 
