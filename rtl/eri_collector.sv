@@ -102,6 +102,8 @@ module eri_collector (
 
   // lane writes
   logic [4:0]  rounded_count [SLICES];
+  logic [5:0]  slice_address [SLICES];
+  logic [63:0] slice_word [2][SLICES];
   logic [1:0]  wants [SLICES];
   logic [1:0]  granted_slice [2];
   logic [1:0]  grant_valid;
@@ -246,7 +248,6 @@ module eri_collector (
   // rounded up with a zero in lane 1. The header halves go to beat 0 last.
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      rounded_count[slice] = packet_count[slice] + 5'(packet_count[slice][0]);
       wants[slice] = '0;
       if (open[slice]) begin
         if (written[slice] < rounded_count[slice]) begin
@@ -300,16 +301,26 @@ module eri_collector (
     end
   end
 
+  // Each slice's next word and address are formed from its own state, so
+  // the grant only picks one of four.
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (written[slice] == rounded_count[slice]) begin
+        slice_address[slice] = base[slice];
+        slice_word[0][slice] = header[slice];
+        slice_word[1][slice] = 64'd0;
+      end else begin
+        slice_address[slice] = base[slice] + 6'd1 + 6'(written[slice] >> 1);
+        slice_word[0][slice] = written[slice] < packet_count[slice] ? value_data[slice][value_head[slice]] : 64'd0;
+        slice_word[1][slice] = slice_word[0][slice];
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      if (written[granted_slice[lane]] == rounded_count[granted_slice[lane]]) begin
-        write_address[lane] <= base[granted_slice[lane]];
-        write_data[lane] <= lane == 0 ? header[granted_slice[lane]] : 64'd0;
-      end else begin
-        write_address[lane] <= base[granted_slice[lane]] + 6'd1 + 6'(written[granted_slice[lane]] >> 1);
-        write_data[lane] <= written[granted_slice[lane]] < packet_count[granted_slice[lane]]
-                            ? value_data[granted_slice[lane]][value_head[granted_slice[lane]]] : 64'd0;
-      end
+      write_address[lane] <= slice_address[granted_slice[lane]];
+      write_data[lane] <= slice_word[lane][granted_slice[lane]];
     end
   end
 
@@ -342,6 +353,7 @@ module eri_collector (
       for (int slice = 0; slice < SLICES; slice++) begin
         base[slice] <= '0;
         packet_count[slice] <= '0;
+        rounded_count[slice] <= '0;
         written[slice] <= '0;
         header_written[slice] <= '0;
         packet_flag[slice] <= 1'b0;
@@ -354,6 +366,8 @@ module eri_collector (
           open[slice] <= 1'b1;
           base[slice] <= reserve_pointer[5:0];
           packet_count[slice] <= reserve_count;
+          // an odd count is rounded up to whole beats
+          rounded_count[slice] <= reserve_count + 5'(reserve_count[0]);
           packet_ends_job[slice] <= remaining <= 11'd16;
           written[slice] <= '0;
           header_written[slice] <= '0;

@@ -296,15 +296,19 @@ module eri_noc_out (
     end
   end
 
+  // The source follows from the buffer count alone, and noc_out_ready only
+  // enables the load, since the ready arrives late from the router.
   always_ff @(posedge noc_clk) begin
-    if (port_from_buffer) begin
-      port_data <= buffer_data[buffer_head];
-      port_last <= buffer_last[buffer_head];
-      port_after <= buffer_after[buffer_head];
-    end else if (port_from_fetch) begin
-      port_data <= fetch_data;
-      port_last <= arrive_last;
-      port_after <= fetch_after[1];
+    if (port_from_buffer || port_from_fetch) begin
+      if (buffer_count != 3'd0) begin
+        port_data <= buffer_data[buffer_head];
+        port_last <= buffer_last[buffer_head];
+        port_after <= buffer_after[buffer_head];
+      end else begin
+        port_data <= fetch_data;
+        port_last <= arrive_last;
+        port_after <= fetch_after[1];
+      end
     end
   end
 
