@@ -48,6 +48,8 @@ module eri_apb_core (
   logic        error_seen;
   logic [31:0] jobs_done;
   logic [31:0] job_errors;
+  logic        done_event;
+  logic [31:0] done_roots;
   logic [31:0] roots_low;
   logic [31:0] roots_upper;
   logic        roots_carry;
@@ -145,6 +147,20 @@ module eri_apb_core (
   end
 
   // counters
+  // A finished job is counted a cycle after the collector reports it, which
+  // gives the wire from the collector a cycle of its own.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      done_event <= 1'b0;
+    end else begin
+      done_event <= job_done;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    done_roots <= job_done_roots;
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       jobs_done <= '0;
@@ -154,13 +170,13 @@ module eri_apb_core (
       roots_carry <= 1'b0;
       cycles <= '0;
     end else begin
-      if (job_done) begin
+      if (done_event) begin
         jobs_done <= jobs_done + 32'd1;
       end
       // The carry out of the low word reaches the upper word a cycle later,
       // which keeps the 64-bit add out of one cycle. The count is the upper
       // word plus the pending carry, then the low word.
-      {roots_carry, roots_low} <= {1'b0, roots_low} + (job_done ? 33'(job_done_roots) : 33'd0);
+      {roots_carry, roots_low} <= {1'b0, roots_low} + (done_event ? 33'(done_roots) : 33'd0);
       roots_upper <= roots_upper + 32'(roots_carry);
       if (job_error) begin
         job_errors <= job_errors + 32'd1;

@@ -98,10 +98,19 @@ module eri_rw_engine
     end
   end
 
-  // The ROM output is registered before decode.
+  // The ROM output is registered before decode, with its three register
+  // sources also decoded one-hot for the decode-stage file read.
+  logic [2:0][5:0]  rom_source;
+  logic [2:0][63:0] id_select;
+
+  assign rom_source = {rom_insn[RW_C_LSB +: 6], rom_insn[RW_B_LSB +: 6], rom_insn[RW_A_LSB +: 6]};
+
   always_ff @(posedge clk) begin
     if (fetch) begin
       id_insn <= rom_insn;
+      for (int port = 0; port < 3; port++) begin
+        id_select[port] <= 64'd1 << rom_source[port];
+      end
     end
   end
 
@@ -357,7 +366,10 @@ module eri_rw_engine
 
   always_comb begin
     for (int port = 0; port < 3; port++) begin
-      early_value[port] = registers[id_source[port]];
+      early_value[port] = '0;
+      for (int index = 1; index < 64; index++) begin
+        early_value[port] = early_value[port] | (registers[index] & {32{id_select[port][index]}});
+      end
       if (wb_valid && wb_dest == id_source[port]) begin
         early_value[port] = wb_value;
       end
