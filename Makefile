@@ -27,3 +27,24 @@ include flow/slice/slice.mk
 ifneq ($(wildcard flow/top/top.mk),)
 include flow/top/top.mk
 endif
+
+ifneq ($(wildcard flow/checks.mk),)
+include flow/checks.mk
+endif
+
+# -----------------------------------------------------------------------------
+# Sign-off of both levels
+# -----------------------------------------------------------------------------
+
+# Each level is rebuilt to GDS and judged whole by the sign-off command, the
+# slice first, since the top reads its report, then the project's own checks
+# run on the final files. Every part runs, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) slice-final slice-views || status=1; \
+	$(SIGNOFF) run signoff/eri_slice.toml -j $(THREADS) || status=1; \
+	$(MAKE) top-final || status=1; \
+	$(SIGNOFF) run signoff/eri_cluster.toml -j $(THREADS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

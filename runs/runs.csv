@@ -8,3 +8,8 @@ slice-05,eri_slice,4_place_groute,43362,138.1 x 160.9,53.1,55.8,0.0,12.2,0,not r
 top-01,eri_cluster,4_place,139964,421.6 x 285.1,82.0,-323.0,-20800.0,,923,not routed,old RTL and a 120 x 140 um slice stand-in; spine widened to 181 um after GPL-0301 at 90 um
 top-02,eri_cluster,4_place,78252,398.6 x 336.4,51.1,-315.3,-8846.0,1.3,,not routed,current RTL on the placed slice's views (ideal clocks); spine 113.6 um from its cell area at 62%
 top-03,eri_cluster,4_place_groute,78252,398.6 x 336.4,51.1,-239.0,-18204.0,13.0,7088,not routed,trial global route of top-02 (3 rip-up iterations); overflow beside the PLL halo and along the south pins
+slice-06,eri_slice,4_place,44056,138.1 x 160.9,53.0,89.0,0.0,8.8,not run,not routed,RTL of commit b934dbc (after the drain change); placed views for the top runs below
+top-04,eri_cluster,4_place,82376,400.8 x 336.4,,-159.3,-2169.0,3.9,not run,not routed,first three path fixes (engine decode read; outbound port register; APB command copy); floorplan of top-02
+top-05,eri_cluster,4_place,72584,411.8 x 336.4,,-201.5,-14469.8,-27.6,2009,not routed,roots carry split; spine scan chains in; macro channels and rows cut beside the halo
+top-06,eri_cluster,4_place,72584,409.2 x 336.4,,-45.1,-613.0,-19.8,not run,not routed,collector grant; port register enable; one-hot engine read; done event registered
+top-07,eri_cluster,4_place,72584,409.2 x 336.4,59.8,-40.8,-1994.4,-14.3,1773,not routed,every north pin west of the halo; pins clear of M7 straps; trial global route WNS -83.8 ps

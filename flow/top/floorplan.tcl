@@ -72,8 +72,11 @@ set north_y [expr {ceil(($slice_height + 4.32) / 2.16) * 2.16}]
 set slice_gap [expr {$north_y - $slice_height}]
 # The die ends on a whole row.
 set die_height [expr {ceil(($north_y + $slice_height) / 0.27) * 0.27}]
+# The tables and crossings stand off the slices by a channel, through which
+# the slice pins behind them are reached on M4 and M5.
+set macro_channel 6.048
 set spine_area [expr {$cell_area * $growth / $target_utilization + $blocked_area}]
-set spine_width [expr {ceil($spine_area / $die_height / 0.432) * 0.432}]
+set spine_width [expr {ceil(($spine_area / $die_height + 2 * $macro_channel) / 0.432) * 0.432}]
 set die_width [expr {2 * $slice_width + $spine_width}]
 set spine_west $slice_width
 set spine_east [expr {$slice_width + $spine_width}]
@@ -85,6 +88,7 @@ puts $file [format "spine cell area   %8.1f um2 at synthesis" $cell_area]
 puts $file [format "blocked in spine  %8.1f um2" $blocked_area]
 puts $file [format "spine             %8.3f x %.3f um" $spine_width $die_height]
 puts $file [format "slice channel     %8.3f um" $slice_gap]
+puts $file [format "macro channel     %8.3f um beside tables and crossings" $macro_channel]
 puts $file [format "die               %8.3f x %.3f um (plan 330 x 285)" $die_width $die_height]
 close $file
 puts [exec cat $::env(BUILD_DIR)/reports/floorplan.txt]
@@ -160,6 +164,13 @@ set halo_y1 [expr {min($pll_y1 + $pll_halo, $die_height)}]
 # no cells in the halo
 odb::dbBlockage_create $block [um $halo_x0] [um $halo_y0] [um $halo_x1] [um $halo_y1]
 
+# Nor beside it, but for a strip west of it along the north edge for the
+# port buffers.
+# No signal may cross the halo, and logic placed in the two pockets between
+# the halo and the slices was wired straight across it, which overflowed
+# every layer there at global route. The pockets lose their rows below.
+set pocket_y1 [expr {$halo_y1 - 2.16}]
+
 # The PLL's own nets reach its south pins through a corridor on M4 and M5.
 # Every other layer up to M7 is closed over the block and its halo.
 set pin_x0 $pll_x1
@@ -202,11 +213,12 @@ set table_top [expr {$halo_y0 - 1.08}]
 foreach name $tables column {0 1 0 1} row {0 0 1 1} {
   set y [expr {$table_top - ($row + 1) * $table_height}]
   if {$column == 0} {
-    place_macro -macro_name $name -location [list $spine_west $y] -orientation MY
+    place_macro -macro_name $name -location [list [expr {$spine_west + $macro_channel}] $y] -orientation MY
   } else {
-    place_macro -macro_name $name -location [list [expr {$spine_east - $table_width}] $y] -orientation R0
+    place_macro -macro_name $name -location [list [expr {$spine_east - $macro_channel - $table_width}] $y] -orientation R0
   }
 }
+set table_bottom [expr {$table_top - 2 * $table_height}]
 
 # -----------------------------------------------------------------------------
 # NoC crossings
@@ -232,7 +244,7 @@ set west_crossings [list [lindex $inbound_list 0] [lindex $outbound_list 0] [lin
 set east_crossings [list [lindex $inbound_list 2] [lindex $outbound_list 1] [lindex $inbound_list 3]]
 
 set crossing_y 6.48
-set crossing_margin 2.16
+set crossing_margin $macro_channel
 set pin_channel 4.32
 foreach name $west_crossings index {0 1 2} {
   set x [expr {$spine_west + $crossing_margin + $index * ($crossing_width + $pin_channel)}]
@@ -249,6 +261,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The placer would fill the channels beside the tables and crossings with
+# logic, which then takes the tracks the slice pins need. Soft blockages keep
+# them for buffers only.
+set crossing_top [expr {$crossing_y + $crossing_height}]
+foreach {y0 y1} [list $table_bottom $table_top $crossing_y $crossing_top] {
+  foreach {x0 x1} [list $spine_west [expr {$spine_west + $macro_channel}] \
+                        [expr {$spine_east - $macro_channel}] $spine_east] {
+    set channel [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]]
+    $channel setSoft
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
@@ -258,18 +282,43 @@ set pin_layer M7
 set pin_pitch 0.064
 set pin_size [list 0.032 0.400]
 
+# The grid's M7 strap pairs (pdn.tcl: centred from 1.0, pitch 5.0, two 0.544 um
+# straps 0.128 apart) cover a quarter of the M7 tracks. A pin there would
+# short to a strap, so pins take only the tracks between the pairs.
+set strap_offset 0.728
+set strap_pitch  5.0
+set strap_band   1.216
+set strap_margin 0.1
+
+proc free_track {x} {
+  set phase [expr {fmod($x - $::strap_offset + $::strap_margin, $::strap_pitch)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $::strap_pitch}]
+  }
+  return [expr {$phase >= $::strap_band + 2 * $::strap_margin}]
+}
+
+# Pins are spread evenly over the free tracks of a span, at least four
+# tracks apart.
 proc place_pin_row {ports x0 x1 y} {
   set count [llength $ports]
-  set step [expr {floor(($x1 - $x0) / $count / $::pin_pitch) * $::pin_pitch}]
-  if {$step < 4 * $::pin_pitch} {
-    error "[llength $ports] pins do not fit between $x0 and $x1"
+  set tracks {}
+  for {set track [expr {int(ceil(($x0 - 0.016) / $::pin_pitch))}]} \
+      {0.016 + $track * $::pin_pitch <= $x1} {incr track} {
+    if {[free_track [expr {0.016 + $track * $::pin_pitch}]]} {
+      lappend tracks $track
+    }
   }
-  set x [expr {$x0 + ($x1 - $x0 - ($count - 1) * $step) / 2}]
+  set step [expr {[llength $tracks] / double($count)}]
+  if {$step < 4} {
+    error "$count pins do not fit between $x0 and $x1"
+  }
+  set index [expr {$step / 2}]
   foreach port $ports {
-    set track [expr {round(($x - 0.016) / $::pin_pitch)}]
+    set track [lindex $tracks [expr {int($index)}]]
     place_pin -pin_name $port -layer $::pin_layer -pin_size $::pin_size \
       -location [list [expr {0.016 + $track * $::pin_pitch}] $y] -force_to_die_boundary
-    set x [expr {$x + $step}]
+    set index [expr {$index + $step}]
   }
 }
 
@@ -304,25 +353,33 @@ foreach ports $groups index {0 1 2 3 4 5 6 7 8 9 10 11} {
 place_pin_row {noc_clk noc_rst_n noc_in_valid noc_in_last noc_in_ready noc_out_valid noc_out_last noc_out_ready} \
   $control_x0 $control_x1 0
 
-# North edge: APB west of the PLL, the reference, mode and scan pins east of
-# it, each side clear of the halo.
+# North edge: every north pin lies west of the PLL, clear of the halo. No
+# signal may cross the halo, and with pins on both sides the placer wired
+# logic beside it straight across, so the east side keeps no pins and no
+# rows. The row reaches at most 20 um over the slice, so that every port
+# buffer finds a site in the strip beside the halo.
+proc chain_ports {first last} {
+  set ports {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  return $ports
+}
+
 set apb_ports [concat {apb_pclk apb_presetn apb_psel apb_penable apb_pwrite} \
   [bus apb_paddr 0 11] [bus apb_pwdata 0 31] [bus apb_prdata 0 31] {apb_pready apb_pslverr}]
-place_pin_row $apb_ports [expr {$halo_x0 - 80.0}] [expr {$halo_x0 - 2.0}] $die_height
-
 set core_ports {ref_clk core_rst_n pll_bypass test_mode scan_en}
-set scan_ports {}
-for {set chain 0} {$chain < 20} {incr chain} {
-  lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-place_pin_row [concat $core_ports $scan_ports] [expr {$halo_x1 + 2.0}] [expr {$halo_x1 + 50.0}] $die_height
+set overhang 20.0
+place_pin_row [concat [chain_ports 0 19] $apb_ports $core_ports] \
+  [expr {$spine_west - $overhang}] [expr {$halo_x0 - 2.0}] $die_height
 
 # -----------------------------------------------------------------------------
 # Rows and taps
 # -----------------------------------------------------------------------------
 
 # Rows are cut back to the PLL halo by hand, since the tap step cuts rows with
-# one margin around every macro.
+# one margin around every macro. Beside the halo the spine keeps its rows only
+# in the strip along the north edge.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 foreach row [$block getRows] {
@@ -333,17 +390,23 @@ foreach row [$block getRows] {
   if {[$box xMax] <= [um $halo_x0] || [$box xMin] >= [um $halo_x1]} {
     continue
   }
+  if {[$box yMin] < [um $pocket_y1]} {
+    set cut_x0 $spine_west
+  } else {
+    set cut_x0 $halo_x0
+  }
+  set cut_x1 $spine_east
   set name [$row getName]
   set y [$box yMin]
   set orient [$row getOrient]
   set row_x0 [$box xMin]
   set row_x1 [$box xMax]
   odb::dbRow_destroy $row
-  set west_sites [expr {([um $halo_x0] - $row_x0) / $site_width}]
+  set west_sites [expr {([um $cut_x0] - $row_x0) / $site_width}]
   if {$west_sites > 0} {
     odb::dbRow_create $block ${name}_west $site $row_x0 $y $orient HORIZONTAL $west_sites $site_width
   }
-  set east_x [expr {$row_x0 + int(ceil(double([um $halo_x1] - $row_x0) / $site_width)) * $site_width}]
+  set east_x [expr {$row_x0 + int(ceil(double([um $cut_x1] - $row_x0) / $site_width)) * $site_width}]
   set east_sites [expr {($row_x1 - $east_x) / $site_width}]
   if {$east_sites > 0} {
     odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
