@@ -1,0 +1,237 @@
+# -----------------------------------------------------------------------------
+# checks.mk
+# Project checks beyond the sign-off command
+# -----------------------------------------------------------------------------
+
+CHECKS_BUILD ?= build/checks
+CHECK_PYTHON := PYTHONPATH=scripts $(PYTHON)
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+
+# Final databases and netlists of both levels, with their extracted SPEF.
+# A SPEF path may hold {corner} (slow, typical, fast) for one file a corner.
+CHECK_SLICE_DB      ?= build/eri_slice/7_final.odb
+CHECK_SLICE_NETLIST ?= build/eri_slice/7_final.v
+CHECK_SLICE_SPEF    ?= build/eri_slice/7_final.spef
+CHECK_TOP_NETLIST   ?= build/eri_cluster/7_final.v
+CHECK_TOP_SPEF      ?= build/eri_cluster/7_final.spef
+CHECK_SLICE_REPORT  ?= build/signoff/eri_slice/report.json
+CHECK_TOP_REPORT    ?= build/signoff/eri_cluster/report.json
+
+# Until the final files exist, make CHECK_INPUTS=placed runs the checks on
+# copies of the placed databases, with netlists written from them and
+# parasitics estimated from placement.
+CHECK_INPUTS ?= final
+PLACED := $(CHECKS_BUILD)/placed
+ifeq ($(CHECK_INPUTS),placed)
+CHECK_SLICE_DB      := $(PLACED)/eri_slice.odb
+CHECK_SLICE_NETLIST := $(PLACED)/eri_slice.v
+CHECK_SLICE_SPEF    := $(PLACED)/eri_slice.spef
+CHECK_TOP_NETLIST   := $(PLACED)/eri_cluster.v
+CHECK_TOP_SPEF      := $(PLACED)/eri_cluster.spef
+CHECK_PLACED_VIEWS  := $(PLACED)/eri_slice.v $(PLACED)/eri_cluster.v
+else ifneq ($(CHECK_INPUTS),final)
+$(error CHECK_INPUTS must be final or placed, not $(CHECK_INPUTS))
+endif
+
+# The reset simulation reads each level's synthesized netlist until its
+# final one exists.
+RESET_TOP_NETLIST   ?= $(if $(wildcard $(CHECK_TOP_NETLIST)),$(CHECK_TOP_NETLIST),build/eri_cluster/1_synth.v)
+RESET_SLICE_NETLIST ?= $(if $(wildcard $(CHECK_SLICE_NETLIST)),$(CHECK_SLICE_NETLIST),build/eri_slice/1_synth.v)
+
+# Libraries by corner: kit cells, then macros, then the PLL's own view
+CHECK_MACRO_LIBS := $(foreach m,fakeram_256x64 fakeregfile_128x64 fakeram7_256x256 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+CHECK_SLOW_LIBS  := $(SLOW_LIBS) $(CHECK_MACRO_LIBS) $(VIEWS_BUILD)/eri_pll_ss.lib
+CHECK_TYP_LIBS   := $(strip $(call corner_libs,TT)) $(CHECK_MACRO_LIBS) $(VIEWS_BUILD)/eri_pll_tt.lib
+CHECK_FAST_LIBS  := $(FAST_LIBS) $(CHECK_MACRO_LIBS) $(VIEWS_BUILD)/eri_pll_ff.lib
+export CHECK_SLOW_LIBS CHECK_TYP_LIBS CHECK_FAST_LIBS
+
+# -----------------------------------------------------------------------------
+# Placed stand-ins
+# -----------------------------------------------------------------------------
+
+# The copies are taken once, so that a placement in progress is not read
+# half-written; make check-placed-refresh takes them again.
+$(PLACED)/eri_slice.odb:
+	mkdir -p $(@D)
+	cp build/eri_slice/4_place.odb $@
+
+$(PLACED)/eri_cluster.odb:
+	mkdir -p $(@D)
+	cp build/eri_cluster/4_place.odb $@
+
+$(PLACED)/%.v $(PLACED)/%.spef &: $(PLACED)/%.odb scripts/write_placed_views.tcl
+	VIEW_LIBS="$(SLOW_LIBS) $(CHECK_MACRO_LIBS) $(VIEWS_BUILD)/eri_pll_ss.lib $(SLICE_BUILD)/eri_slice_ss.lib" \
+	VIEW_DB=$< VIEW_NETLIST=$(PLACED)/$*.v VIEW_SPEF=$(PLACED)/$*.spef \
+	  $(OPENROAD) scripts/write_placed_views.tcl > $(PLACED)/$*.log 2>&1 || { tail -n 20 $(PLACED)/$*.log; exit 1; }
+
+.PHONY: check-placed-refresh
+check-placed-refresh:
+	rm -f $(PLACED)/eri_slice.odb $(PLACED)/eri_cluster.odb
+	$(MAKE) $(PLACED)/eri_slice.v $(PLACED)/eri_cluster.v
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+.PHONY: checks check-flat-timing check-clock-tree check-slvt check-utilization check-latency \
+        check-reset check-scan check-ir
+
+CHECK_REPORTS := flat_timing clock_tree/insertion clock_tree/skew slvt_share slice_utilization \
+                 latency/records latency/results four_state_reset scan_shift ir_drop_split
+
+checks:
+	@status=0; \
+	for target in check-flat-timing check-clock-tree check-slvt check-utilization check-latency \
+	              check-reset check-scan check-ir; do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; \
+	done; \
+	for report in $(CHECK_REPORTS); do \
+	  tail -n 1 $(CHECKS_BUILD)/$$report/report.txt 2>/dev/null || echo "$$report: no report"; \
+	done; \
+	exit $$status
+
+check-flat-timing: $(CHECK_PLACED_VIEWS)
+	$(CHECK_PYTHON) scripts/check_flat_timing.py --top-netlist $(CHECK_TOP_NETLIST) \
+	  --slice-netlist $(CHECK_SLICE_NETLIST) --top-spef $(CHECK_TOP_SPEF) --slice-spef $(CHECK_SLICE_SPEF) \
+	  --sdc $(TOP_SDC) --clocks $(FLAT_CLOCKS) --jobs $(FLAT_JOBS) --out $(CHECKS_BUILD)/flat_timing
+
+# Placed inputs have no clock tree, so their clocks are ideal unless asked.
+# Sessions run two at a time, each on four threads.
+FLAT_CLOCKS ?= $(if $(filter placed,$(CHECK_INPUTS)),ideal,propagated)
+FLAT_JOBS   ?= 2
+
+check-clock-tree: $(CHECK_PLACED_VIEWS)
+	$(CHECK_PYTHON) scripts/check_clock_tree.py --top-netlist $(CHECK_TOP_NETLIST) \
+	  --slice-netlist $(CHECK_SLICE_NETLIST) --top-spef $(CHECK_TOP_SPEF) --slice-spef $(CHECK_SLICE_SPEF) \
+	  --sdc $(TOP_SDC) --out $(CHECKS_BUILD)/clock_tree
+
+check-slvt: $(CHECK_PLACED_VIEWS)
+	$(CHECK_PYTHON) scripts/check_slvt.py --slice $(CHECK_SLICE_NETLIST) --top $(CHECK_TOP_NETLIST) \
+	  --out $(CHECKS_BUILD)/slvt_share
+
+check-utilization: $(if $(CHECK_PLACED_VIEWS),$(PLACED)/eri_slice.odb)
+	PYTHONPATH=scripts openroad -python -exit -no_splash scripts/check_utilization.py \
+	  --db $(CHECK_SLICE_DB) --out $(CHECKS_BUILD)/slice_utilization
+
+# The result bench runs on the RTL of the collector and the outbound crossing.
+RESULT_RTL := rtl/eri_pkg.sv rtl/eri_collector.sv rtl/eri_noc_out.sv rtl/eri_xing_ram.sv rtl/eri_sync.sv \
+              models/fakeregfile_64x64.v
+
+check-latency: $(CHECK_PLACED_VIEWS)
+	$(CHECK_PYTHON) scripts/check_latency.py --top-netlist $(CHECK_TOP_NETLIST) --slice-netlist $(CHECK_SLICE_NETLIST) \
+	  --rtl $(RESULT_RTL) --out $(CHECKS_BUILD)/latency
+
+check-ir:
+	$(CHECK_PYTHON) scripts/check_ir_split.py --slice $(CHECK_SLICE_REPORT) --top $(CHECK_TOP_REPORT) \
+	  --out $(CHECKS_BUILD)/ir_drop_split
+
+# -----------------------------------------------------------------------------
+# Simulations
+# -----------------------------------------------------------------------------
+
+# Kit cell models from the typical Liberty (the function is the same at
+# every corner), with clock gates and physical cells added
+CHECK_CELLS := $(CHECKS_BUILD)/models/asap7_cells.v
+
+$(CHECK_CELLS): scripts/make_cell_models.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/make_cell_models.py --libs $(call corner_libs,TT) --lefs $(SC_LEFS) --out $@
+
+SLICE_SIM_MODELS := models/fakeram_256x64.v models/fakeregfile_128x64.v
+TOP_SIM_MODELS   := $(SLICE_SIM_MODELS) models/fakeram7_256x256.v models/fakeregfile_64x64.v models/eri_pll.sv
+
+ifeq ($(CHECK_INPUTS),placed)
+RESET_TOP_NETLIST   := $(CHECK_TOP_NETLIST)
+RESET_SLICE_NETLIST := $(CHECK_SLICE_NETLIST)
+endif
+
+check-reset: $(CHECK_CELLS) $(CHECK_PLACED_VIEWS)
+	$(CHECK_PYTHON) scripts/check_reset.py --top-netlist $(RESET_TOP_NETLIST) --slice-netlist $(RESET_SLICE_NETLIST) \
+	  --cells $(CHECK_CELLS) --models $(TOP_SIM_MODELS) --out $(CHECKS_BUILD)/four_state_reset
+
+check-scan: $(CHECK_CELLS) $(CHECK_PLACED_VIEWS)
+	$(CHECK_PYTHON) scripts/check_scan.py --slice-netlist $(CHECK_SLICE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
+	  --cells $(CHECK_CELLS) --slice-models $(SLICE_SIM_MODELS) --top-models $(TOP_SIM_MODELS) \
+	  --out $(CHECKS_BUILD)/scan_shift
+
+# -----------------------------------------------------------------------------
+# Bad inputs
+# -----------------------------------------------------------------------------
+
+# Each target edits a copy of an input in build/ (or reads a committed one
+# from tests/checks/) and passes only when its check fails on it with the
+# expected miss. The placed stand-ins also fail flat timing and the clock
+# tree as they are: make check-flat-timing check-clock-tree CHECK_INPUTS=placed
+BAD := $(CHECKS_BUILD)/bad
+comma := ,
+BAD_INPUTS := $(PYTHON) scripts/make_bad_inputs.py
+# $(1) the check, $(2) the miss it must report, $(3) its report
+define expect_failure
+	@if $(1); then echo "BAD INPUT PASSED: the check missed it"; exit 1; fi; \
+	grep -q '$(2)' $(3) || { echo "the check failed, but not on the bad input: see $(3)"; exit 1; }; \
+	echo "bad input caught: $(2)"
+endef
+
+.PHONY: checks-bad check-flat-timing-bad check-clock-tree-bad check-slvt-bad check-utilization-bad \
+        check-latency-bad check-reset-bad check-scan-bad check-ir-bad
+
+checks-bad:
+	@status=0; \
+	for target in check-flat-timing-bad check-clock-tree-bad check-slvt-bad check-utilization-bad \
+	              check-latency-bad check-reset-bad check-scan-bad check-ir-bad; do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# a core clock of 400 ps, in func only
+check-flat-timing-bad: $(CHECK_PLACED_VIEWS)
+	mkdir -p $(BAD)
+	sed 's/-name core_clk -period 1250/-name core_clk -period 400/' $(TOP_SDC) > $(BAD)/eri_cluster_fast.sdc
+	grep -q 'core_clk -period 400' $(BAD)/eri_cluster_fast.sdc
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_flat_timing.py --top-netlist $(CHECK_TOP_NETLIST) \
+	  --slice-netlist $(CHECK_SLICE_NETLIST) --top-spef $(CHECK_TOP_SPEF) --slice-spef $(CHECK_SLICE_SPEF) \
+	  --sdc $(BAD)/eri_cluster_fast.sdc --modes func --clocks $(FLAT_CLOCKS) --jobs $(FLAT_JOBS) \
+	  --out $(BAD)/flat_timing,FAIL  setup violations func slow,$(BAD)/flat_timing/report.txt)
+
+check-clock-tree-bad: $(CHECK_PLACED_VIEWS)
+	PYTHONPATH=scripts $(BAD_INPUTS) clock $(CHECK_TOP_NETLIST) --out $(BAD)/eri_cluster_clock.v
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_clock_tree.py --top-netlist $(BAD)/eri_cluster_clock.v \
+	  --slice-netlist $(CHECK_SLICE_NETLIST) --top-spef $(CHECK_TOP_SPEF) --slice-spef $(CHECK_SLICE_SPEF) \
+	  --sdc $(TOP_SDC) --out $(BAD)/clock_tree,FAIL  insertion slow$(comma) registers,$(BAD)/clock_tree/insertion/report.txt)
+
+check-slvt-bad: $(CHECK_PLACED_VIEWS)
+	PYTHONPATH=scripts $(BAD_INPUTS) slvt $(CHECK_SLICE_NETLIST) --out $(BAD)/eri_slice_slvt.v
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_slvt.py --slice $(BAD)/eri_slice_slvt.v \
+	  --top $(CHECK_TOP_NETLIST) --out $(BAD)/slvt_share,FAIL  slvt share$(comma) eri_slice,$(BAD)/slvt_share/report.txt)
+
+check-utilization-bad: $(if $(CHECK_PLACED_VIEWS),$(PLACED)/eri_slice.odb)
+	PYTHONPATH=scripts openroad -python -exit -no_splash scripts/make_bad_inputs.py utilization $(CHECK_SLICE_DB) \
+	  --out $(BAD)/eri_slice_utilization.odb
+	$(call expect_failure,PYTHONPATH=scripts openroad -python -exit -no_splash scripts/check_utilization.py \
+	  --db $(BAD)/eri_slice_utilization.odb --out $(BAD)/slice_utilization,FAIL  utilization$(comma) not above,$(BAD)/slice_utilization/report.txt)
+
+check-latency-bad: $(CHECK_PLACED_VIEWS)
+	PYTHONPATH=scripts $(BAD_INPUTS) latency $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) \
+	  --out $(BAD)/eri_cluster_latency.v $(BAD)/eri_slice_latency.v
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_latency.py --top-netlist $(BAD)/eri_cluster_latency.v \
+	  --slice-netlist $(BAD)/eri_slice_latency.v --rtl $(RESULT_RTL) --out $(BAD)/latency,FAIL  record latency,$(BAD)/latency/records/report.txt)
+	grep -q 'FAIL  result latency in the netlist' $(BAD)/latency/results/report.txt
+
+check-reset-bad: $(CHECK_CELLS) $(CHECK_PLACED_VIEWS)
+	PYTHONPATH=scripts $(BAD_INPUTS) reset $(RESET_TOP_NETLIST) --out $(BAD)/eri_cluster_reset.v
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_reset.py --top-netlist $(BAD)/eri_cluster_reset.v \
+	  --slice-netlist $(RESET_SLICE_NETLIST) --cells $(CHECK_CELLS) --models $(TOP_SIM_MODELS) \
+	  --out $(BAD)/four_state_reset,FAIL  unknown control outputs,$(BAD)/four_state_reset/report.txt)
+
+check-scan-bad: $(CHECK_CELLS) $(CHECK_PLACED_VIEWS)
+	PYTHONPATH=scripts $(BAD_INPUTS) scan $(CHECK_SLICE_NETLIST) --out $(BAD)/eri_slice_scan.v
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_scan.py --slice-netlist $(BAD)/eri_slice_scan.v \
+	  --top-netlist $(CHECK_TOP_NETLIST) --cells $(CHECK_CELLS) --slice-models $(SLICE_SIM_MODELS) \
+	  --top-models $(TOP_SIM_MODELS) --out $(BAD)/scan_shift,FAIL  eri_slice chain 1,$(BAD)/scan_shift/report.txt)
+
+check-ir-bad:
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_ir_split.py --slice tests/checks/ir_slice.json \
+	  --top tests/checks/ir_top_over.json --out $(BAD)/ir_drop_split,FAIL  ir drop VDD$(comma) slice plus top,$(BAD)/ir_drop_split/report.txt)
