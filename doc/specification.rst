@@ -47,6 +47,10 @@ Spine's own logic                16,000       78,252       ..
 Cluster (four slices and spine)  120,000      251,700      ..
 ================================ ============ ============ =============
 
+The timing fixes of the first top-level placements changed the counts. At
+the current RTL the slice synthesises to 44,056 cells, the spine's own
+logic to 72,584 and the cluster to 248,808.
+
 Each FP32 FMA pipeline takes about 6,500 cells, and a slice has two per
 unit. The spine holds a third of its cells in the root-weight engine (its
 64-entry register file, FMA and program ROM) and a sixth in the four
@@ -361,8 +365,10 @@ outbound FIFO holds 64 beats, seven whole packets of nine beats.
 ============
 
 The plan gives about 330 x 285 um with a 90 um spine. At the sizes above the
-slice's outline is 142.5 x 165.6 um with its margins, and the spine's cells
-need 113.6 um of width at 62% utilisation, so the die is 398.6 x 336.4 um.
+slice's outline is 142.6 x 165.7 um with its margins. The spine's cells need
+111.9 um of width at 62% utilisation, and the pin channels beside the
+tables and crossings add 12.1 um, so the spine is 124.0 um wide and the die
+409.2 x 336.4 um.
 Two slices sit on each side of the vertical spine. The east slices are placed R0
 and the west slices MY, so every slice's ports face the spine. Channels
 between slices and spine are at most 10 um.
@@ -386,7 +392,11 @@ groups in the router's order, west to east: ``noc_in_data[31:0]``,
 ``noc_in_data[63:32]``, ``noc_out_data[31:0]``, and so on to
 ``noc_out_data[127:96]``. The eight NoC control, clock and reset pins sit
 at the middle of the south edge below the spine. APB, reference clock,
-reset, bypass and scan pins lie on the north edge. The NoC data wires run
+reset, bypass and scan pins lie on the north edge, all west of the PLL
+halo, because no signal may cross the halo. The tables and crossings stand
+6.05 um off the slices, which leaves a channel for the slice pins behind
+them, and the spine has no rows beside the halo but for a 2.16 um strip
+west of it along the north edge, where the port buffers sit. The NoC data wires run
 over the lower slices on M6 and M7 to the crossings, whose first and last
 registers sit at the south end of the spine.
 

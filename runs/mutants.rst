@@ -28,17 +28,22 @@ Yosys reads it then passed all twelve runs.
 The table gives the caught mutants of the default draw. The bar is the
 sign-off command's.
 
-================ ========= ========= =====
-Draw             Run 2     Run 3     Bar
-================ ========= ========= =====
-All modules      23 of 30  27 of 30  26
-Control logic    17 of 20  18 of 20  14
-================ ========= ========= =====
+================ ========= ========= ========= =====
+Draw             Run 2     Run 3     Run 4     Bar
+================ ========= ========= ========= =====
+All modules      23 of 30  27 of 30  28 of 30  26
+Control logic    17 of 20  18 of 20  18 of 20  14
+================ ========= ========= ========= =====
 
 Run 3 followed new checks in the bench: counter snapshot reset values, the
 PLL control reset under both resets, one just-out-of-range job per class,
 tiny values at negative scales, per-packet saturation flags, a table with
 negative leading coefficients, and exact jobs in bypass mode.
+
+Run 4 is the RTL of commit 022aff6, after the top-level timing fixes, with
+the coverage bench added (``signoff run --only lock,design,bench,coverage,mutants``,
+820 s for the mutants at four jobs). The survivors are those of run 3 listed
+below, less ``x1_trow``, which is no survivor of run 4.
 
 3. Survivors
 ============
