@@ -20,6 +20,11 @@ foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
 }
 read_db $db
 
+# Parasitics come before the constraints, as in sign-off, so that the
+# register nearest the mean clock arrival is found on the routed wires.
+source $::env(RC_SCRIPT)
+read_spef $::env(ABSTRACT_SPEF)
+
 # -----------------------------------------------------------------------------
 # Constraints
 # -----------------------------------------------------------------------------
@@ -29,32 +34,21 @@ read_db $db
 # already times its own driver of each slice pin.
 rename ::sta::set_driving_cell ::sta::set_driving_cell_kept
 proc ::sta::set_driving_cell {args} {}
+
+# The clock is propagated through the built tree, and the port budgets
+# count from its mean arrival.
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 rename ::sta::set_driving_cell {}
 rename ::sta::set_driving_cell_kept ::sta::set_driving_cell
-
-source $::env(RC_SCRIPT)
-estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
 
+# The clock tree path arcs stay in the model: they carry the slice's own
+# insertion delay, which the top balances its trunk against.
 write_timing_model -library_name eri_slice_$corner -cell_name eri_slice $out/eri_slice_$corner.lib
-
-# Until the slice has a clock tree, its clock net is one unbuffered wire to
-# some 9,000 pins, and the model gave it a clock tree path of 2.7 to 4.7 ns
-# at SS. Those arcs are removed, so the top sees the slice's clock as ideal.
-set file [open $out/eri_slice_$corner.lib]
-set text [read $file]
-close $file
-set removed [regsub -all {\n *timing\(\) \{\n *timing_sense : positive_unate;\n *timing_type : (min|max)_clock_tree_path;(\n *cell_(rise|fall)\(scalar\) \{\n *values\("[^"]*"\);\n *\})+\n *\}} $text {} text]
-if {$removed != 2} {
-  error "expected 2 clock tree path arcs in the $corner model, found $removed"
-}
-set file [open $out/eri_slice_$corner.lib w]
-puts -nonewline $file $text
-close $file
 
 # The LEF is written once, from the slow session. Obstructions are the
 # block's own shapes; the top keeps its signals off M1 to M5 over a slice.

@@ -30,3 +30,40 @@ set sync_first_stages    {*stage1*}
 
 # placement
 set place_density        0.60
+
+# -----------------------------------------------------------------------------
+# clock tree
+# -----------------------------------------------------------------------------
+
+set clock_port           core_clk
+set clock_wire_layer     M5
+set clock_root_buffer    BUFx12_ASAP7_75t_L
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set sram_clock_pins      {fakeram_256x64 {clk} fakeregfile_128x64 {wclk rclk}}
+set sram_clock_buffer    BUFx12_ASAP7_75t_L
+set gate_delay_buffer    BUFx2_ASAP7_75t_L
+set gate_balance         8
+set gate_rounds          6
+
+# timing repair after the tree and at global route, in ps. Hold at FF read
+# 6 ps worse on the extracted routes than at global route (4.0 against
+# 10.0), so repair at global route keeps that much more.
+set setup_margin         0
+set hold_margin          10
+set route_hold_margin    16
+
+# -----------------------------------------------------------------------------
+# routing
+# -----------------------------------------------------------------------------
+
+set route_adjustment     0.25
+set route_threads        8
+set route_iterations     64
+
+# -----------------------------------------------------------------------------
+# final
+# -----------------------------------------------------------------------------
+
+# one pair a threshold flavour, since a filler must match its neighbours' implant
+set filler_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -140,3 +140,5 @@ $(SLICE_VIEW_FILES) &: $(SLICE_BUILD)/abstract.stamp
 
 .PHONY: slice-abstract
 slice-abstract: $(SLICE_VIEW_FILES)
+
+include flow/slice/backend.mk
