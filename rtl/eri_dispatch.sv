@@ -626,9 +626,10 @@ module eri_dispatch
 
   assign commit_word = staging[commit_half];
 
-  // Padding values must be zero, so dropping them loses nothing.
+  // Padding values must be zero, so dropping them loses nothing. The check
+  // waits for the reset, since the engine's outputs are unknown before it.
   always_ff @(posedge core_clk) begin
-    if (out_valid && value_lane == 2'd3 && value_phase != 2'd0) begin
+    if (core_rst_n && out_valid && value_lane == 2'd3 && value_phase != 2'd0) begin
       assert (out_value == 32'd0);
     end
   end
