@@ -13,3 +13,5 @@ top-04,eri_cluster,4_place,82376,400.8 x 336.4,,-159.3,-2169.0,3.9,not run,not r
 top-05,eri_cluster,4_place,72584,411.8 x 336.4,,-201.5,-14469.8,-27.6,2009,not routed,roots carry split; spine scan chains in; macro channels and rows cut beside the halo
 top-06,eri_cluster,4_place,72584,409.2 x 336.4,,-45.1,-613.0,-19.8,not run,not routed,collector grant; port register enable; one-hot engine read; done event registered
 top-07,eri_cluster,4_place,72584,409.2 x 336.4,59.8,-40.8,-1994.4,-14.3,1773,not routed,every north pin west of the halo; pins clear of M7 straps; trial global route WNS -83.8 ps
+slice-07,eri_slice,7_final,50110,138.3 x 161.2,56.2,27.0,0.0,9.8,0,0,clock tree (SS 265 to 308 ps; skew 43 ps); detailed route clean; GDS and views from the final database
+top-08,eri_cluster,4_place,72584,409.2 x 336.4,,-57.5,-1247.4,-18.0,not run,not routed,canonical top on the routed slice views; first clock tree: trunk 290 to 383 ps at SS, then DPL-0036 on trunk repeaters over the tables

@@ -84,18 +84,30 @@ $(SLICE_BUILD)/4_place.odb: $(SLICE_BUILD)/4_place.stamp
 $(SLICE_BUILD)/reports/4_place_groute.rpt: $(SLICE_BUILD)/4_place.odb flow/slice/congestion.tcl
 	$(call slice_openroad,flow/slice/congestion.tcl,4_place_groute)
 
-$(SLICE_BUILD)/place.png: $(SLICE_BUILD)/4_place.odb flow/slice/image.tcl
-	mkdir -p $(SLICE_BUILD)/logs
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/slice/image.tcl > $(SLICE_BUILD)/logs/image.log 2>&1 \
-	  || { tail -n 30 $(SLICE_BUILD)/logs/image.log; exit 1; }
+$(SLICE_BUILD)/place.png: export IMAGE_DB := 4_place.odb
+$(SLICE_BUILD)/place.png: export IMAGE_LAYERS :=
+$(SLICE_BUILD)/place.png: export IMAGE_RESOLUTION := 0.1
+$(SLICE_BUILD)/layout.png: export IMAGE_DB := 7_final.odb
+$(SLICE_BUILD)/layout.png: export IMAGE_LAYERS := M2 M3 M4 M5
+$(SLICE_BUILD)/layout.png: export IMAGE_RESOLUTION := 0.35
+$(SLICE_BUILD)/%.png: export IMAGE_FILE = $@
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-global slice-place slice-image slice-congestion
+$(SLICE_BUILD)/place.png: $(SLICE_BUILD)/4_place.odb
+$(SLICE_BUILD)/layout.png: $(SLICE_BUILD)/7_final.odb
+$(SLICE_BUILD)/place.png $(SLICE_BUILD)/layout.png: $(SLICE_BUILD)/%.png: flow/slice/image.tcl
+	mkdir -p $(SLICE_BUILD)/logs
+	test -f $(SLICE_BUILD)/$(IMAGE_DB)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/slice/image.tcl > $(SLICE_BUILD)/logs/image_$*.log 2>&1 \
+	  || { tail -n 30 $(SLICE_BUILD)/logs/image_$*.log; exit 1; }
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-global slice-place slice-image slice-layout-image slice-congestion
 slice-synth:     $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-pdn:       $(SLICE_BUILD)/3_pdn.odb
 slice-global:    $(SLICE_BUILD)/4_1_global.odb
 slice-place:     $(SLICE_BUILD)/4_place.odb
 slice-image:     $(SLICE_BUILD)/place.png
+slice-layout-image: $(SLICE_BUILD)/layout.png
 slice-congestion: $(SLICE_BUILD)/reports/4_place_groute.rpt
 
 # -----------------------------------------------------------------------------

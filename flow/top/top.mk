@@ -94,8 +94,20 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_SLICE_LEF) flow/top/f
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SCRIPTS)
 	$(call top_openroad,flow/top/pdn.tcl,3_pdn)
 
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SCRIPTS)
-	$(call top_openroad,flow/top/place.tcl,4_place)
+# Scan flops go in ahead of global placement, and the spine's chains are
+# stitched by location after it.
+$(TOP_BUILD)/4_1_global.stamp: $(TOP_BUILD)/3_pdn.odb flow/top/global_place.tcl flow/top/scan.tcl \
+                               flow/common/scan.tcl $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SCRIPTS) FORCE
+	@$(call update_stamp,$(PLACE_DENSITY) $(SCAN_MUX) $(SCAN_INVERTER))
+
+$(TOP_BUILD)/4_1_global.odb: $(TOP_BUILD)/4_1_global.stamp
+	$(call top_openroad,flow/top/global_place.tcl,4_1_global)
+
+$(TOP_BUILD)/4_place.stamp: $(TOP_BUILD)/4_1_global.odb flow/top/detail_place.tcl $(TOP_SDC) $(TOP_SCRIPTS) FORCE
+	@$(call update_stamp,)
+
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.stamp
+	$(call top_openroad,flow/top/detail_place.tcl,4_place)
 
 $(TOP_BUILD)/place.png: export IMAGE_DB := 4_place.odb
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/4_place.odb flow/top/image.tcl flow/top/image.py
@@ -111,10 +123,11 @@ $(TOP_BUILD)/reports/place_congestion.rpt: $(TOP_BUILD)/4_place.odb flow/top/con
 signoff/eri_cluster_bumps.toml: $(TOP_BUILD)/3_pdn.odb flow/top/bumps.py
 	openroad -python -exit -no_splash flow/top/bumps.py $< $@
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-image top-bumps top-congestion
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-image top-bumps top-congestion
 top-synth:     $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn:       $(TOP_BUILD)/3_pdn.odb
+top-global:    $(TOP_BUILD)/4_1_global.odb
 top-place:     $(TOP_BUILD)/4_place.odb
 top-image:     $(TOP_BUILD)/place.png
 top-bumps:     signoff/eri_cluster_bumps.toml
@@ -139,3 +152,5 @@ top-check:
 TOP_EARLY_DB ?= $(TOP_BUILD)/1_synth.v
 top-early: $(TOP_EARLY_DB)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_EARLY_DB) --out $(TOP_BUILD)/signoff_early -j $(THREADS)
+
+include flow/top/backend.mk
