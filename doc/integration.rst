@@ -26,16 +26,17 @@ their state at the commit named in the README.
 ===================================== ================================================ ===============================
 Item                                  Produced by                                      State
 ===================================== ================================================ ===============================
-Slice netlist and placed database     ``make slice-place``                             placed, not routed
-Slice LEF and Liberty (per corner)    ``make slice-abstract``                          from the placed slice, ideal
-                                                                                       clocks
-Top netlist and placed database       ``make top-place``                               placed, not routed
+Slice netlist, routed database, GDS    ``make slice-final``                             built, routed clean
+Slice LEF and Liberty (per corner)    ``make slice-views``                             from the routed slice, one
+                                                                                       session a corner
+Top netlist and placed database       ``make top-place``                               placed
+Top routed database and GDS           ``make top-final``                               not built (clock tree stage
+                                                                                       stops)
 PLL LEF and Liberty (SS, TT, FF)      ``make views``                                   built
 Pin plan                              ``flow/top/floorplan.tcl``                       built into the floorplan
 Slice port budgets                    constraints of the slice, section "port budgets" written
 Constraints by mode                   constraints of both levels, ``SDC_MODE``         func, bypass, shift
-GDS, routed netlists, SPEF            routing stages                                   not built yet
-Flat timing with parasitics           flat timing script                               not written yet
+Flat timing with parasitics           ``make check-flat-timing``                       written, waits for the top
 ===================================== ================================================ ===============================
 
 3. Clocks and timing at the boundary
@@ -85,5 +86,7 @@ The points below differ from the plan and matter for assembly.
   of the run named in the README.
 - With one FMA unit per slice, the cluster completes 2 integral-roots per core
   cycle (1.6 billion per second), half the plan's figure.
-- Nothing after placement has been built, so no figure here rests on routed
-  parasitics.
+- The top has no clock tree yet, so no top figure here rests on routed
+  parasitics. The north pins all lie west of the PLL halo, in the order
+  scan chains 0 to 19, APB, then ``ref_clk``, ``core_rst_n``,
+  ``pll_bypass``, ``test_mode`` and ``scan_en``.

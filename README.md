@@ -10,51 +10,61 @@ FMA units and accumulate the integrals in 64-bit fixed point. Results leave
 on a 128-bit stream. The block is built in ASAP7 for an 800 MHz core clock
 with 50 SRAMs, from SystemVerilog RTL through an own OpenROAD Tcl flow.
 
-![Placed cluster top, run top-02: slices in blue, table SRAMs green, PLL and halo red, crossings orange](runs/pictures/eri_cluster_place.png)
+![Placed cluster top, run top-08: slices in blue, table SRAMs green, PLL and halo red, crossings orange, pin channels hatched](runs/pictures/eri_cluster_place.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and
-passes its testbench, the slice is placed with timing met, and the top is
-placed with its timing and congestion still open. Clock trees, routing,
-GDS and everything that rests on them are not built yet, and every check
-that needs them is listed as open in `signoff/pending`.
+The design is **not signed off**. The figures below are from the runs named
+in the last column (records in `runs/`), on the RTL of commit 3d79c6e and
+the flow of commit 81427d8.
 
 Closed: specification, interface and review table; bit-exact reference
 model; full RTL of both levels; testbench (12 runs) with the throughput goal
-met; mutants above both bars; slice through placement within 5% of the
-period; CI through the slice's global placement and the early checks.
+met; coverage bench with 100% of lines and branches; mutants above both
+bars; both levels placed within 5% of the period at the slow corner; the
+slice through clock tree, routing, GDS and views, whose whole sign-off run
+found nothing failing but in three checks (gatesim, rtl, record); the project's own check scripts with
+their bad-input twins; CI through the bench, coverage, mutants, the slice's
+global placement and the early checks.
 
-Open: top-level timing (-239 ps) and global-route overflow; clock trees,
-routing, GDS and hand-off views; sign-off timing, IR drop, DRC and LVS; the
-project's own scripts for insertion delay, skew, latency, flat timing, scan
-shift and four-state reset; coverage, which joins CI at RTL freeze; cell
-counts and die size far above the plan.
+Open (each with its figure in `signoff/pending`):
 
-The figures below come from the runs named in the last column (records in
-`runs/`). The bench and mutant figures are from the RTL of commit c527131,
-which the later commits leave unchanged. The slice runs used the RTL of
-commit 7cb7aba, before the drain change of b78607f, and the top runs the
-flow of commit 2ecdd1e.
+- Top clock tree: the first tree reaches the slices 290 to 383 ps after the
+  PLL at SS, which with the slice's own 314 ps exceeds the 595 ps budget,
+  and the stage then stops in legalisation on trunk repeaters placed over
+  the table SRAMs. Routing, GDS, sign-off and flat checks of the top follow
+  from it and have not run.
+- Slice gate-level simulation: started from ones, every run stops at the
+  dispatcher's padding assertion, because padding values come from engine
+  registers that no reset or write has set. The engine must zero them.
+- Slice `rtl` check: synthesis recodes two state registers of the
+  recurrence unit one-hot, and 257 registers are reported as differing.
+  Synthesis without FSM recoding is the planned fix.
+- RTL freeze is not declared, since the two points above call for RTL and
+  synthesis changes.
+- Cell counts and die far above the plan (below).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Integral-roots per kcycle and FMA unit | at least 2000 | 2000 (FMA_UNITS = 1) | bench `workload` |
 | Testbench | every run passes | 12 of 12 runs, 17 of 17 items | `signoff --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants` |
-| Slice placed setup slack at SS, 1.25 ns | within -62 ps | +55.8 ps after trial global route | slice-05 |
-| Top placed setup slack at SS, 1.25 ns | within -62 ps | -315.3 ps placed, -239.0 ps after trial global route (open) | top-02, top-03 |
-| Top global-route overflow | 0 | 7,088 (open) | top-03 |
-| Slice utilisation at the outline | 53% | 53.1% (138.1 x 160.9 um core) | slice-04 |
-| Cluster outline | about 330 x 285 um | 398.6 x 336.4 um | top-02 |
-| SLVT share of cells | at most 32% | 0% in the slice's synthesis | slice-04 |
-| Core insertion delay from the PLL | at most 595 ps | not measured (no clock tree) | |
-| Core clock skew | at most 100 ps | not measured (no clock tree) | |
-| Static IR drop, core / PLL | 3% / 2% | not measured (no routed grid) | |
-| Record latency, spine to slice | 3 cycles | 1 link register by design, not measured | |
-| Result latency, slice to crossing | 4 cycles | 3 to 4 by design, not measured | |
-| Cells, slice | 26,000 planned | 43,362 | slice-04 |
-| Cells, spine's own logic | 16,000 planned | 78,252 | top-02 |
+| Coverage, lines and branches | 90% | 100% and 100% (main bench alone 99.4%, 99.3%) | coverage run of 022aff6 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | mutants run 4 |
+| Slice setup / hold after routing | 0 / 0 | +27.0 ps SS / +7.6 ps FF (sign-off) | slice-07 |
+| Slice router violations | 0 | 0 | slice-07 |
+| Slice IR drop | 1.0% | 0.85% | slice-07 sign-off |
+| Slice clock tree | 300 ps planned | 265 to 308 ps SS, skew 43 ps | slice-07 |
+| Top placed setup slack at SS | within -62 ps | -57.5 ps | top-08 |
+| Top global-route overflow | 0 | 1,773 at a three-pass trial route (7,088 before) | top-07 |
+| Core insertion delay from the PLL | at most 595 ps | 604 to 697 ps estimated at the first top tree (open) | top-08 |
+| Core clock skew | at most 100 ps | not met at the first top tree (open) | top-08 |
+| SLVT share of cells | at most 32% | 0% on the placed netlists | own check |
+| Record latency, spine to slice | 3 cycles | 1 register stage | own check, placed netlists |
+| Result latency, slice to crossing | 4 cycles | 4 cycles | own check, RTL simulation |
+| Slice utilisation at the outline | 53% | 53.1% at floorplan, 56.2% routed | slice-07 |
+| Cluster outline | about 330 x 285 um | 409.2 x 336.4 um | top-08 |
+| Cells, slice | 26,000 planned | 44,056 | slice-06 |
+| Cells, spine's own logic | 16,000 planned | 72,584 | top-06 |
 
 With one FMA unit per slice, the nearest setting to the planned slice size,
 the cluster completes 2 integral-roots per core cycle, 1.6 billion per
@@ -98,10 +108,11 @@ and the same for `signoff/eri_slice.toml` with `--only lock,design,bench,coverag
 CI also runs the slice through global placement, the floorplan check and
 `signoff run --early` on both levels.
 
-    make slice-place          # slice: synthesis, scan, floorplan, grid, placement
-    make slice-abstract       # slice LEF and Liberty from the placed slice
-    make top-place            # top: the same with the slices as hard blocks
-    make top-check            # floorplan check of the placed top
+    make slice-final slice-views   # slice: synthesis to GDS, LEF and Liberty
+    make top-place                 # top: synthesis, scan, floorplan, placement
+    make top-final                 # top: clock trees, routing, GDS
+    make checks                    # the project's own checks on the final files
+    make signoff                   # both levels and the sign-off, from a clean checkout
 
 `build/` holds every result and can be deleted; `make` rebuilds it from the
 committed files.
