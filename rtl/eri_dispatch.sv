@@ -626,14 +626,6 @@ module eri_dispatch
 
   assign commit_word = staging[commit_half];
 
-  // Padding values must be zero, so dropping them loses nothing. The check
-  // waits for the reset, since the engine's outputs are unknown before it.
-  always_ff @(posedge core_clk) begin
-    if (core_rst_n && out_valid && value_lane == 2'd3 && value_phase != 2'd0) begin
-      assert (out_value == 32'd0);
-    end
-  end
-
   for (genvar slice = 0; slice < 4; slice++) begin : record
     eri_dispatch_record u_record (
       .clk          (core_clk),

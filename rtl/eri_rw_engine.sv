@@ -377,12 +377,6 @@ module eri_rw_engine
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(load_valid && id_valid));
-    end
-  end
-
-  always_ff @(posedge clk) begin
     file_value <= early_value;
   end
 

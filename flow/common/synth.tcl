@@ -34,8 +34,10 @@ hierarchy -check -top $top
 
 # generic synthesis
 # The stock adder map (FAx1, HAxp5) gave slow carry chains at this clock, so
-# adders stay generic and ABC maps them with Kogge-Stone lookahead.
-synth -top $top -flatten -noabc -booth \
+# adders stay generic and ABC maps them with Kogge-Stone lookahead. FSM
+# recoding is off, so that every register keeps its RTL encoding and the
+# equivalence check pairs it by name.
+synth -top $top -flatten -noabc -booth -nofsm \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print

@@ -339,6 +339,20 @@ module tb_dispatch;
     end
   end
 
+  // Padding values of a record are the engine's R0, so dropping them loses
+  // nothing. Preloads come only while the engine is idle, so its decode-stage
+  // file read never meets one.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (u_dispatch.out_valid && u_dispatch.value_lane == 2'd3 && u_dispatch.value_phase != 2'd0) begin
+        assert (u_dispatch.out_value == 32'd0)
+          else $error("padding value %h is not zero", u_dispatch.out_value);
+      end
+      assert (!(u_dispatch.u_engine.load_valid && u_dispatch.u_engine.id_valid))
+        else $error("preload while the engine decodes");
+    end
+  end
+
   always_comb begin
     all_quiet = feed_index >= beat_total && published.size() == 0 && u_dispatch.engine_idle;
     for (int slot = 0; slot < 8; slot++) begin
