@@ -37,10 +37,12 @@ set place_density        0.60
 
 set clock_port           core_clk
 set clock_wire_layer     M5
-set clock_root_buffer    BUFx12_ASAP7_75t_L
-set clock_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The tree takes SLVT buffers, since the core clock's 595 ps from the PLL
+# leaves the slice about 270 ps after the top's trunk, and LVT gave 310.
+set clock_root_buffer    BUFx12_ASAP7_75t_SL
+set clock_buffers        {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set sram_clock_pins      {fakeram_256x64 {clk} fakeregfile_128x64 {wclk rclk}}
-set sram_clock_buffer    BUFx12_ASAP7_75t_L
+set sram_clock_buffer    BUFx12_ASAP7_75t_SL
 set gate_delay_buffer    BUFx2_ASAP7_75t_L
 set gate_balance         8
 set gate_rounds          6

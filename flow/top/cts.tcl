@@ -48,6 +48,24 @@ proc um {value} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock root cells
+# -----------------------------------------------------------------------------
+
+# The clock mux and the core gate lie on the path to every core register,
+# so they are taken in SLVT at full strength. Together they were 130 ps of
+# the 595 ps budget in LVT and RVT.
+foreach {name master} {
+  u_clocks.u_core_mux.u_mux   AO22x2_ASAP7_75t_SL
+  u_clocks.u_core_gate.u_icg  ICGx4_ASAP7_75t_SL
+} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: no instance $name"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+# -----------------------------------------------------------------------------
 # SRAM clock pins off the tree builder
 # -----------------------------------------------------------------------------
 
@@ -343,23 +361,83 @@ if {[info exists root_buffer]} {
   dict set heads $root_buffer [list $buffer A [[$buffer findITerm A] getNet] 0 root_trunk $root_buffer/A]
 }
 
-# Target at each branch: the other registers' mean arrival less the
-# branch's own delay.
+# The registers that the tree builder clocked outside every branch.
 set others {}
 dict for {pin time} $latency {
   if {![dict exists $gated $pin]} {
     lappend others $time
   }
 }
-set register_mean [mean $others]
 
-# One strong buffer beside the core gate feeds every branch, and each
-# branch gets a chain of repeaters from there, one for every 120 um of the
-# straight run to its pin.
+# Repeaters may not stand on a macro or in a hard blockage. The boxes are
+# grown by 1.5 um, so that legalising finds a site beside them.
+set keep_out {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set margin [um 1.5]
+
+proc blocked {x y} {
+  foreach box $::keep_out {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $::margin && $x < $x1 + $::margin && $y > $y0 - $::margin && $y < $y1 + $::margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A point at a distance along the L-shaped path from the gate: down or up the
+# spine's centre first, then across to the pin.
+proc path_point {gate_x gate_y pin_x pin_y distance} {
+  set vertical [expr {abs($pin_y - $gate_y)}]
+  if {$distance <= $vertical} {
+    return [list $gate_x [expr {$gate_y + ($pin_y > $gate_y ? $distance : -$distance)}]]
+  }
+  set across [expr {$distance - $vertical}]
+  return [list [expr {$gate_x + ($pin_x > $gate_x ? $across : -$across)}] $pin_y]
+}
+
+# The root buffer beside the core gate feeds every branch. Each branch runs
+# down the spine's centre, where no macro stands, and then across to its
+# pin, with a repeater every 100 um or less. A repeater that would land on a
+# macro or a blockage moves back along the path until it is clear.
 lassign [centre [$block findInst u_clocks.u_core_gate.u_icg]] gate_x gate_y
 set root_net [clock_net core_clk_trunk]
 add_buffer $::env(CTS_TRUNK_ROOT_BUFFER) core_clk_trunk $gate_x $gate_y [$block findNet core_clk] $root_net
-set repeater_step [um 120.0]
+
+# The spine's own tree hangs on the root like a branch, so that it can be
+# delayed to the slices' arrival.
+set spine_net [clock_net core_clk_spine]
+foreach iterm [[$block findNet core_clk] getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isOutputSignal] && [$inst getName] ne "core_clk_trunk"} {
+    $iterm disconnect
+    $iterm connect $spine_net
+  }
+}
+set spine_head [add_buffer $::env(CTS_TRUNK_BUFFER) core_clk_spine $gate_x $gate_y $root_net $spine_net]
+estimate_parasitics -placement
+set spine_times {}
+foreach sink [tree_sinks $spine_net] {
+  if {[dict exists $latency $sink] && ![dict exists $gated $sink]} {
+    lappend spine_times [dict get $latency $sink]
+  }
+}
+set spine_internal [expr {[mean $spine_times] - [arrival core_clk_spine/A]}]
+lappend branches [list core_clk_spine [$spine_head findITerm A] $spine_internal]
+dict set heads core_clk_spine [list $spine_head A $root_net 0 spine_trunk core_clk_spine/A]
+
+set repeater_step [um 100.0]
 set index 0
 foreach branch $branches {
   lassign $branch name iterm internal
@@ -369,14 +447,22 @@ foreach branch $branches {
   set label trunk_$index
   incr index
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set count [expr {max(1, int(ceil(double(abs($pin_x - $gate_x) + abs($pin_y - $gate_y)) / $repeater_step)))}]
-  set net [clock_net ${label}_0]
-  set head [add_buffer $::env(CTS_TRUNK_BUFFER) ${label}_0 $gate_x $gate_y $root_net $net]
+  set length [expr {abs($pin_x - $gate_x) + abs($pin_y - $gate_y)}]
+  set count [expr {max(1, int(ceil(double($length) / $repeater_step)))}]
+  set net $root_net
+  set head ""
   for {set step 1} {$step <= $count} {incr step} {
-    set x [expr {$gate_x + ($pin_x - $gate_x) * $step / $count}]
-    set y [expr {$gate_y + ($pin_y - $gate_y) * $step / $count}]
+    set distance [expr {$length * $step / $count}]
+    lassign [path_point $gate_x $gate_y $pin_x $pin_y $distance] x y
+    while {[blocked $x $y] && $distance > 0} {
+      set distance [expr {$distance - [um 0.5]}]
+      lassign [path_point $gate_x $gate_y $pin_x $pin_y $distance] x y
+    }
     set next [clock_net ${label}_$step]
-    add_buffer $::env(CTS_TRUNK_BUFFER) ${label}_$step $x $y $net $next
+    set repeater [add_buffer $::env(CTS_TRUNK_BUFFER) ${label}_$step $x $y $net $next]
+    if {$head eq ""} {
+      set head $repeater
+    }
     set net $next
   }
   $iterm connect $net
@@ -384,9 +470,17 @@ foreach branch $branches {
 }
 estimate_parasitics -placement
 
+# Target: the latest branch, which is a far slice, since only delay can be
+# added. Every other branch, the spine's own tree among them, is padded up
+# to it. Arrivals are all read before the first pad goes in.
+set target 0.0
+foreach branch $branches {
+  lassign $branch name iterm internal
+  dict set before $name [arrival [lindex [dict get $heads $name] 5]]
+  set target [expr {max($target, [dict get $before $name] + $internal)}]
+}
+
 # A branch that arrives early gets delay buffers at the head of its chain.
-# The step of one buffer is measured first, then the count is set from the
-# mean step of those in place.
 proc pad_branch {name count} {
   lassign [dict get $::heads $name] head head_pin input padded label pin
   lassign [centre $head] x y
@@ -400,31 +494,46 @@ proc pad_branch {name count} {
   dict set ::heads $name [list $head $head_pin $input [expr {$padded + $count}] $label $pin]
 }
 
+# The first count assumes 30 ps a pad, more than a pad gives (about 25 ps
+# at SS), so that it falls short. A pad's delay depends on its load, and
+# pads take the long wires' load off the root, which makes the unpadded
+# branches earlier. Each round therefore takes the target again from the
+# unpadded branches and adds pads at the mean step of those in place.
+# Counts round down, so that no branch passes the target.
+set pad_step 30e-12
 set early {}
 foreach branch $branches {
   lassign $branch name iterm internal
-  set pin [lindex [dict get $heads $name] 5]
-  dict set before $name [arrival $pin]
-  if {[dict get $before $name] + $internal < $register_mean} {
+  set count [expr {int(floor(($target - $internal - [dict get $before $name]) / $pad_step))}]
+  if {$count > 0} {
     lappend early $name
-    pad_branch $name 1
+    pad_branch $name $count
   }
 }
 
-# A pad's delay depends on its load, so the count is corrected for up to
-# three rounds.
-for {set round 0} {$round < 3 && [llength $early]} {incr round} {
+for {set round 0} {$round < 4 && [llength $early]} {incr round} {
   estimate_parasitics -placement
+  set now [dict create]
+  set reference 0.0
+  foreach branch $branches {
+    lassign $branch name iterm internal
+    dict set now $name [arrival [lindex [dict get $heads $name] 5]]
+    if {[lindex [dict get $heads $name] 3] == 0} {
+      set reference [expr {max($reference, [dict get $now $name] + $internal)}]
+    }
+  }
+  if {$reference > 0.0} {
+    set target $reference
+  }
   set still {}
   foreach branch $branches {
     lassign $branch name iterm internal
     if {$name ni $early} {
       continue
     }
-    set now [arrival [lindex [dict get $heads $name] 5]]
     set padded [lindex [dict get $heads $name] 3]
-    set step [expr {max(($now - [dict get $before $name]) / $padded, 1e-12)}]
-    set more [expr {int(floor(($register_mean - $internal - $now) / $step + 0.5))}]
+    set step [expr {max(([dict get $now $name] - [dict get $before $name]) / $padded, 10e-12)}]
+    set more [expr {int(floor(($target - $internal - [dict get $now $name]) / $step))}]
     if {$more > 0} {
       pad_branch $name $more
       lappend still $name
@@ -436,8 +545,8 @@ estimate_parasitics -placement
 
 set file [open $reports/cts_trunk.txt w]
 puts $file [format "slice tree delay     %7.1f ps (%s)" [expr {$slice_delay * 1e12}] $slice_lib]
-puts $file [format "register mean        %7.1f ps (%d registers outside the branches)" \
-  [expr {$register_mean * 1e12}] [llength $others]]
+puts $file [format "target               %7.1f ps (latest branch; %d registers outside the branches)" \
+  [expr {$target * 1e12}] [llength $others]]
 puts $file ""
 puts $file [format "%-52s %8s %8s %8s %4s" branch trunk_ps own_ps total_ps pads]
 foreach branch $branches {
@@ -473,11 +582,13 @@ repair_design -slew_margin 10 -cap_margin 10
 # Setup repair by resizing and Vt swap only. With buffering too it did not
 # finish its first iteration in 8 minutes, and the long paths are for the
 # RTL to cut. Scan enable is freed for hold repair, so that the shift paths
-# into the scan inputs are fixed too.
+# into the scan inputs are fixed too. Hold repair may not cost setup: with
+# that allowed it strung twelve buffers into the 64-bit cycle counter's
+# carry path and took setup from -101 to -257 ps.
 repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 2 \
   -skip_buffering -skip_gate_cloning -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
@@ -486,7 +597,7 @@ detailed_placement
 # repair runs once more on the legal placement.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring

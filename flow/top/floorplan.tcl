@@ -142,6 +142,23 @@ foreach name {u_slice_sw u_slice_nw u_slice_se u_slice_ne} {
   }
 }
 
+# The channel between the north and south slices had rows, which the placer
+# filled with logic far from the spine (1,045 cells at the first top
+# placement). Its rows are cut back to the spine.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [um $slice_height] || [$box yMax] > [um $north_y]} {
+    continue
+  }
+  set site [$row getSite]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set sites [expr {round(($spine_east - $spine_west) * $dbu / [$site getWidth])}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [um $spine_west] $y $orient HORIZONTAL $sites [$site getWidth]
+}
+
 # -----------------------------------------------------------------------------
 # PLL
 # -----------------------------------------------------------------------------
