@@ -414,6 +414,26 @@ every core register, in the slices as well, must not exceed 595 ps, and its
 skew 100 ps. About 250 ps go to the top-level trunk and 300 ps to a slice's
 own tree, and the top balances the spine's sinks to the slices' latency.
 
+The clock mux and the core clock gate sit below the PLL and are SLVT cells
+at full strength. One root buffer beside the gate feeds every branch of the
+trunk: the four slice clock pins, each clock gate of more than 64
+registers, the table clock gate and the spine's own tree. A branch runs
+down the spine's centre, where no macro stands, and then across to its
+pin, with a repeater every 100 um. The slice's own tree uses SLVT buffers.
+The trunk figure counts the mux, the gate, the root and the repeaters.
+The far slices set the latest arrival, and every other branch is delayed
+by buffers at its head to meet it. The table below gives the budget and
+the latest measurement at SS.
+
+=================================== ============ =================================
+Part                                Budget       Measured at SS
+=================================== ============ =================================
+Trunk to a slice clock pin          250 ps       223 to 230 ps (top-10, placement
+                                                 parasitics)
+Slice tree                          300 ps       217 to 258 ps (slice-09, routed)
+Total to a slice register           595 ps       open until the flat check runs
+=================================== ============ =================================
+
 Static IR drop must stay within 3% on the core rails, shared out as 1.0%
 inside a slice and 2.0% at the top, and within 2% on the PLL net. The
 SRAM power above and the PLL's 3 mA (2.1 mW at 0.7 V) are added to the

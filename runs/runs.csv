@@ -15,3 +15,7 @@ top-06,eri_cluster,4_place,72584,409.2 x 336.4,,-45.1,-613.0,-19.8,not run,not r
 top-07,eri_cluster,4_place,72584,409.2 x 336.4,59.8,-40.8,-1994.4,-14.3,1773,not routed,every north pin west of the halo; pins clear of M7 straps; trial global route WNS -83.8 ps
 slice-07,eri_slice,7_final,50110,138.3 x 161.2,56.2,27.0,0.0,9.8,0,0,clock tree (SS 265 to 308 ps; skew 43 ps); detailed route clean; GDS and views from the final database
 top-08,eri_cluster,4_place,72584,409.2 x 336.4,,-57.5,-1247.4,-18.0,not run,not routed,canonical top on the routed slice views; first clock tree: trunk 290 to 383 ps at SS, then DPL-0036 on trunk repeaters over the tables
+slice-08,eri_slice,7_final,50112,138.3 x 161.2,56.4,16.2,0.0,10.7,0,0,SLVT clock buffers (SS 224 to 261 ps; skew 37 ps); RTL of 3632c12 without FSM recoding; sign-off: gatesim and rtl pass; clock pin slew 60.2 ps at TT over 60
+top-09,eri_cluster,4_place,72782,409.2 x 336.4,,-50.4,-504.3,-18.6,not run,not routed,RTL of 3632c12; slice channel rows cut back to the spine
+top-10,eri_cluster,6_1_groute,87939,409.2 x 336.4,,-16.5,-252.4,-100.2,1145,not routed,L-shaped SLVT trunk and padded branches (core registers 457 to 520 ps at SS before routing); repair at global route; slice-08 views
+slice-09,eri_slice,7_final,49347,138.3 x 161.2,56.0,30.8,0.0,6.5,0,0,leaf clusters of 16 (SS 217 to 258 ps; skew 41 ps); worst clock pin slew 71.5 ps at SS after routing

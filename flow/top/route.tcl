@@ -50,9 +50,13 @@ if {$step eq "global"} {
   source $::env(RC_SCRIPT)
   set_dont_use $::env(DONT_USE)
 
-  # A quarter of every layer is held back for the detailed router, as in the
-  # platform's own setting.
-  set_global_routing_layer_adjustment $signal_layers 0.25
+  # A quarter of M2 to M5 is held back for the detailed router, as in the
+  # platform's own setting. M6 and M7 keep all their tracks: over the slices
+  # a gcell between the slice's M6 straps has two or three tracks, which the
+  # quarter took to none, and the 384 NoC nets that turn onto M6 beside the
+  # south pins then overflowed 1,544 times. Both layers are under 8% used.
+  set_global_routing_layer_adjustment M2-M5 0.25
+  set_global_routing_layer_adjustment M6-M7 0.0
   set_routing_layers -signal $signal_layers -clock $clock_layers
 
   global_route -allow_congestion -verbose \
@@ -81,6 +85,41 @@ if {$step eq "global"} {
   foreach {key count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $windows] 0 23] {
     lappend figures [format "  %s  %6d" $key $count]
   }
+
+  # ---------------------------------------------------------------------------
+  # Repair at global route
+  # ---------------------------------------------------------------------------
+
+  # Routed wires cost 35 ps of setup and 40 ps of hold against the tree
+  # stage's estimates (top-10). Repair follows the tree stage: sizing and Vt
+  # swap for setup, and hold buffers that may not cost setup, with scan
+  # enable freed for the shift paths. Moved and new cells are legalized and
+  # the top is routed again.
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 2 \
+    -skip_buffering -skip_gate_cloning -skip_last_gasp
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 5
+  set_case_analysis 0 [get_ports scan_en]
+
+  # The incremental router took over 20 minutes on the repaired top, where
+  # a whole new global route takes three, so the top is routed again.
+  detailed_placement
+  global_route -allow_congestion \
+    -congestion_iterations $::env(GROUTE_ITERATIONS) \
+    -congestion_report_file $reports/groute_repair_congestion.rpt
+
+  # The router writes its report only where congestion is left.
+  set overflow 0
+  if {[file exists $reports/groute_repair_congestion.rpt]} {
+    set handle [open $reports/groute_repair_congestion.rpt]
+    foreach {all count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+      incr overflow $count
+    }
+    close $handle
+  }
+  estimate_parasitics -global_routing
+  lappend figures "" "[stage_figures 6_1_repaired]  overflow $overflow"
 
   # ---------------------------------------------------------------------------
   # Antennas

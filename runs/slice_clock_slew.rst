@@ -1,0 +1,47 @@
+.. ----------------------------------------------------------------------------
+.. slice_clock_slew.rst
+.. Slice tree in SLVT and its clock pin slew, runs slice-08 and slice-09
+.. ----------------------------------------------------------------------------
+
+=====================================
+Slice tree in SLVT and clock pin slew
+=====================================
+
+1. Cause
+========
+
+The first top tree showed that a slice tree of 265 to 308 ps (slice-07,
+LVT buffers) leaves the trunk too little of the 595 ps budget. Run
+slice-08 rebuilt the slice from synthesis (RTL of 3632c12, synthesis
+without FSM recoding) with SLVT clock buffers.
+
+2. Runs
+=======
+
+==================================== ================ ================ ================
+Figure                               slice-07         slice-08         slice-09
+==================================== ================ ================ ================
+Clock buffers                        LVT              SLVT             SLVT, leaf
+                                                                       clusters of 16
+Tree at SS, min to max (routed)      265 to 308 ps    224 to 261 ps    217 to 258 ps
+Worst clock pin slew at SS (routed)  53.2 ps          63.1 ps          71.5 ps
+Setup at SS / hold at FF (flow)      +27.0 / +7.6 ps  +16.2 / +10.7 ps +30.8 / +6.5 ps
+Sign-off clock pin slew at TT        passed           60.2 ps, 1 pin   68.0 ps, 12 pins
+Sign-off data pin slew at SS         passed           passed           4 pins over
+==================================== ================ ================ ================
+
+The sign-off runs report (slice-08, then slice-09)::
+
+    fail slew/func/TT: 60.177 ps (at most 60), u_acc.g_fifo[2].stored[50]$_DFF_P_/CLK; 1 of 7816 pins over
+    fail slew/func/TT: 67.992 ps (at most 60), u_acc.g_fifo[3].stored[50]$_DFF_P_/CLK; 12 of 7816 pins over
+
+3. Outcome
+==========
+
+Leaf clusters of 16 sinks gave a lower slew at the tree stage (56.5 ps at
+SS, against 63 ps) but a higher one after routing, and four data pins went
+over their limit, so the change was taken back and the flow is that of
+slice-08. Both runs confirmed that gate-level simulation from ones and the
+`rtl` check now pass. The one pin over at TT is left for an ECO on the
+routed slice that upsizes its leaf buffer. The top was built on the
+slice-08 views.

@@ -10,61 +10,64 @@ FMA units and accumulate the integrals in 64-bit fixed point. Results leave
 on a 128-bit stream. The block is built in ASAP7 for an 800 MHz core clock
 with 50 SRAMs, from SystemVerilog RTL through an own OpenROAD Tcl flow.
 
-![Placed cluster top, run top-08: slices in blue, table SRAMs green, PLL and halo red, crossings orange, pin channels hatched](runs/pictures/eri_cluster_place.png)
+![Placed cluster top, run top-09: slices in blue, table SRAMs green, PLL and halo red, crossings orange, pin channels hatched](runs/pictures/eri_cluster_place.png)
 
 ## Status
 
 The design is **not signed off**. The figures below are from the runs named
-in the last column (records in `runs/`), on the RTL of commit 3d79c6e and
-the flow of commit 81427d8.
+in the last column (records in `runs/`), on the RTL of commit 3632c12 and
+the flow of the commit that adds this text.
 
 Closed: specification, interface and review table; bit-exact reference
 model; full RTL of both levels; testbench (12 runs) with the throughput goal
 met; coverage bench with 100% of lines and branches; mutants above both
-bars; both levels placed within 5% of the period at the slow corner; the
-slice through clock tree, routing, GDS and views, whose whole sign-off run
-found nothing failing but in three checks (gatesim, rtl, record); the project's own check scripts with
-their bad-input twins; CI through the bench, coverage, mutants, the slice's
+bars; the slice through clock tree, routing, GDS and views, whose whole
+sign-off run (slice-09, with the flow of that run) failed only the clock
+pin slew at TT and four data pins' slew, beside the pending rows that the
+run itself showed to be stale (gate-level simulation and the `rtl` check
+now pass); the top's clock trunk, which reaches every branch within 472 to
+495 ps at SS at the tree stage; the project's own check scripts with their
+bad-input twins; CI through the bench, coverage, mutants, the slice's
 global placement and the early checks.
 
 Open (each with its figure in `signoff/pending`):
 
-- Top clock tree: the first tree reaches the slices 290 to 383 ps after the
-  PLL at SS, which with the slice's own 314 ps exceeds the 595 ps budget,
-  and the stage then stops in legalisation on trunk repeaters placed over
-  the table SRAMs. Routing, GDS, sign-off and flat checks of the top follow
-  from it and have not run.
-- Slice gate-level simulation: started from ones, every run stops at the
-  dispatcher's padding assertion, because padding values come from engine
-  registers that no reset or write has set. The engine must zero them.
-- Slice `rtl` check: synthesis recodes two state registers of the
-  recurrence unit one-hot, and 257 registers are reported as differing.
-  Synthesis without FSM recoding is the planned fix.
-- RTL freeze is not declared, since the two points above call for RTL and
-  synthesis changes.
+- Slice clock pin slew at TT: one pin of 7,816 at 60.2 ps against 60
+  (slice-08, the flow now committed). Smaller leaf clusters (slice-09) made
+  it worse and were taken back.
+- Top: global route leaves 1,145 overflow, all beside the south pins, and
+  hold -100.2 ps at FF in the root-weight engine's register file, whose
+  gated subtrees are clocked later than the registers that feed them. The
+  detailed route of top-10 had not ended when this state was recorded, so
+  the top has no GDS, final netlist or sign-off run yet, and the flat
+  checks (insertion delay, skew, flat timing, scan shift on final
+  netlists) have not run.
+- RTL freeze is not declared, since the top's full pass has not run.
 - Cell counts and die far above the plan (below).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Integral-roots per kcycle and FMA unit | at least 2000 | 2000 (FMA_UNITS = 1) | bench `workload` |
 | Testbench | every run passes | 12 of 12 runs, 17 of 17 items | `signoff --only bench` |
+| Gate-level simulation, slice | every run from ones and three random starts | passes | slice-09 sign-off |
 | Coverage, lines and branches | 90% | 100% and 100% (main bench alone 99.4%, 99.3%) | coverage run of 022aff6 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | mutants run 4 |
-| Slice setup / hold after routing | 0 / 0 | +27.0 ps SS / +7.6 ps FF (sign-off) | slice-07 |
-| Slice router violations | 0 | 0 | slice-07 |
+| Slice setup / hold after routing | 0 / 0 | +16.2 ps SS / +10.7 ps FF | slice-08 |
+| Slice router violations | 0 | 0 | slice-08, slice-09 |
+| Slice clock pin slew at TT | 60 ps | 60.2 ps on one pin | slice-08 sign-off |
 | Slice IR drop | 1.0% | 0.85% | slice-07 sign-off |
-| Slice clock tree | 300 ps planned | 265 to 308 ps SS, skew 43 ps | slice-07 |
-| Top placed setup slack at SS | within -62 ps | -57.5 ps | top-08 |
-| Top global-route overflow | 0 | 1,773 at a three-pass trial route (7,088 before) | top-07 |
-| Core insertion delay from the PLL | at most 595 ps | 604 to 697 ps estimated at the first top tree (open) | top-08 |
-| Core clock skew | at most 100 ps | not met at the first top tree (open) | top-08 |
-| SLVT share of cells | at most 32% | 0% on the placed netlists | own check |
+| Slice clock tree | 300 ps planned | 224 to 261 ps SS, skew 37 ps | slice-08 |
+| Top setup / hold at global route | 0 / 0 | -16.5 ps SS / -100.2 ps FF | top-10 |
+| Top global-route overflow | 0 | 1,145, beside the south pins | top-10 |
+| Core insertion delay from the PLL | at most 595 ps | about 490 ps estimated at the top tree stage (open) | top-10, slice-08 |
+| Core clock skew | at most 100 ps | spine 63 ps at SS, branches within 23 ps, not measured flat (open) | top-10 |
+| SLVT share of cells | at most 32% | 0% on the placed netlists; not run on the routed slice, whose netlist holds 7,705 SLVT cells (clock tree and repair) | own check, slice-08 |
 | Record latency, spine to slice | 3 cycles | 1 register stage | own check, placed netlists |
 | Result latency, slice to crossing | 4 cycles | 4 cycles | own check, RTL simulation |
-| Slice utilisation at the outline | 53% | 53.1% at floorplan, 56.2% routed | slice-07 |
-| Cluster outline | about 330 x 285 um | 409.2 x 336.4 um | top-08 |
-| Cells, slice | 26,000 planned | 44,056 | slice-06 |
-| Cells, spine's own logic | 16,000 planned | 72,584 | top-06 |
+| Slice utilisation at the outline | 53% | 53.1% at floorplan, 56.4% routed | slice-08 |
+| Cluster outline | about 330 x 285 um | 409.2 x 336.4 um | top-09 |
+| Cells, slice | 26,000 planned | 44,164 | slice-08 |
+| Cells, spine's own logic | 16,000 planned | 72,782 | top-09 |
 
 With one FMA unit per slice, the nearest setting to the planned slice size,
 the cluster completes 2 integral-roots per core cycle, 1.6 billion per
