@@ -91,32 +91,52 @@ input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
 # -----------------------------------------------------------------------------
+# structure
+# -----------------------------------------------------------------------------
+
+# The widest written fields are PLL_CTRL [13:8] (multiplier) and SCALE [7:0];
+# STATUS takes [1:0]. eri_apb_regs holds all 32 bits of apb_pwdata in
+# command_data, but eri_apb_core reads data_core[7:0] only and eri_pll_ctrl
+# command_data[0] and [13:8], so synthesis removes bits [31:14].
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]",
+          "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+          "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+          "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+          "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable bit above 13 (interface section 4: PLL_CTRL [0] and [13:8], STATUS [1:0], SCALE [7:0]; unused bits are ignored on write), so nothing reads write-data bits 31 to 14"
+
+# -----------------------------------------------------------------------------
 # crossings
 # -----------------------------------------------------------------------------
 
-# In test mode every reset synchroniser is held released, and the resets
-# then reach their registers through plain gates.
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["core_rst_n", "noc_rst_n", "apb_presetn"]
-reason = "reset synchronisers are bypassed by test_mode during shift"
+# The check searches func and bypass; shift only shifts the scan chains and
+# is not searched. test_mode is held 0 by case analysis in both.
 
+# noc_rst_n and apb_presetn clear their domains' two-stage reset
+# synchronisers (eri_reset_sync) asynchronously. core_rst_n reaches no reset
+# synchroniser directly: it is sampled by u_clocks.u_reset_root, and the
+# core reset synchroniser u_clocks.u_core_reset is cleared from the
+# sequence register on the same root clock, which is no crossing.
 [[crossing]]
 scheme = "reset"
 modes  = ["func", "bypass"]
-from   = ["noc_rst_n", "apb_presetn", "u_clocks.sequence_run"]
-reason = "each reset is asserted asynchronously and released through its own two-stage synchroniser"
+from   = ["noc_rst_n", "apb_presetn"]
+to     = ["u_clocks.u_noc_reset.stage1", "u_clocks.u_noc_reset.stage2",
+          "u_clocks.u_apb_reset.stage1", "u_clocks.u_apb_reset.stage2"]
+reason = "each reset input is asserted asynchronously and released through its own domain's two-stage reset synchroniser (u_clocks.u_noc_reset on noc_clk, u_clocks.u_apb_reset on apb_pclk)"
 
-# Single-bit status, request and acknowledge signals and the Gray and
-# toggle words of the crossings, each into a two-stage synchroniser.
+# Asynchronous inputs sampled as data.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n", "apb_presetn", "u_pll.lock"]
+reason = "asynchronous inputs into two-stage eri_sync synchronisers: core_rst_n into the root clock (u_clocks.u_reset_root, which starts the core reset sequence), ref_clk (u_clocks.u_core_low_ref) and apb_pclk (u_apb.u_reset_pin_apb); apb_presetn into ref_clk (u_clocks.u_apb_low_ref) for the PLL control reset, which needs both resets low; the PLL's lock into the root clock (u_clocks.u_lock_root) and apb_pclk (u_apb.u_lock_apb)"
+
+# Single-bit levels, requests and acknowledges of the handshakes.
 [[crossing]]
 scheme   = "synchroniser"
 from     = [
-  "core_rst_n",
-  "apb_presetn",
-  "pll_bypass",
-  "pll_lock",
   "u_clocks.u_core_reset.stage2",
   "u_apb.apb_up",
   "u_apb.core_request",
@@ -126,18 +146,49 @@ from     = [
   "u_pll_ctrl.ack",
   "u_noc_in.core_up",
   "u_noc_in.noc_up",
-  "u_noc_in.core_toggle",
-  "u_noc_in.noc_toggle",
-  "u_noc_in.return_toggle",
   "u_noc_out.core_up",
   "u_noc_out.noc_up",
   "u_noc_out.clear_request",
   "u_noc_out.clear_ack",
-  "u_noc_out.read_gray",
-  "u_noc_out.write_gray",
 ]
-gated_by = ["test_mode"]
-reason   = "two-stage synchronisers; the Gray pointers and toggle words change one bit per transfer"
+reason   = "single-bit levels and toggles into two-stage eri_sync synchronisers: the core-in-reset level to APB and ref_clk, each side's up flag, the APB request toggles to the core and ref_clk sides and their acknowledge toggles back, and the outbound clear request and acknowledge"
+
+# Per-slot ownership toggles of the inbound slots.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_noc_in.core_toggle", "u_noc_in.noc_toggle", "u_noc_in.return_toggle"]
+reason = "eight-bit toggle words, one bit per job slot, each bit into its own two-stage synchroniser; every bit is an independent slot-ownership flag (a publish, take or free flips one slot's bit), so a sample that mixes old and new bits still gives a valid state for each slot"
+
+# Held words of the request and acknowledge handshakes.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.command_address", "u_apb.command_write", "u_apb.command_data"]
+to     = ["u_apb.u_core.address_core", "u_apb.u_core.write_core", "u_apb.u_core.data_core"]
+reason = "the APB command word is loaded in the apb_pclk cycle that toggles core_request and held until the acknowledge returns; the core side copies it only in the first cycle in which the synchronised request (u_apb.u_core.u_request_core) differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.command_write", "u_apb.command_data"]
+to     = ["u_pll_ctrl.pll_enable", "u_pll_ctrl.pll_mult", "u_pll_ctrl.error"]
+reason = "the APB command word is loaded in the apb_pclk cycle that toggles ref_request and held until the acknowledge returns; the PLL control registers load from it only while the synchronised request (u_pll_ctrl.u_request_ref) differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_core.read_data"]
+to     = ["u_apb.apb_prdata"]
+reason = "the core side's read data is written in the cycle that toggles its acknowledge and held until the next request; the APB side takes it only once the synchronised acknowledge (u_apb.u_core_ack_apb) equals its request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_pll_ctrl.read_data", "u_pll_ctrl.error"]
+to     = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
+reason = "the PLL control side's read data and error are written in the ref_clk cycle that toggles its acknowledge and held until the next request; the APB side takes them only once the synchronised acknowledge (u_apb.u_ref_ack_apb) equals its request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_noc_in.info_beats", "u_noc_in.info_overflow"]
+to     = ["u_noc_in.queue_beats", "u_noc_in.queue_overflow"]
+reason = "a slot's length and overflow flag are written in the noc_clk cycle that flips the slot's bit of noc_toggle, and are not written again until the core side frees the slot; the core side reads them only when the synchronised toggle (u_noc_in.u_noc_toggle_core) shows the slot newly arrived, selecting the slot from it"
 
 # -----------------------------------------------------------------------------
 # coverage bench

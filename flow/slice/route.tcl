@@ -35,7 +35,10 @@ report_clock_tree 6_global
 # repair at global route
 # -----------------------------------------------------------------------------
 
-repair_design
+# Slews grow from the global-route estimate to the extracted wires (two
+# data pins reached 324 ps against 320 in slice-10), so repair aims 10%
+# under the limits.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 

@@ -20,18 +20,18 @@ $(TOP_BUILD)/%: export CTS_PAD_BUFFER   := BUFx4_ASAP7_75t_L
 
 # routing
 $(TOP_BUILD)/%: export GROUTE_ITERATIONS := 15
-$(TOP_BUILD)/%: export DROUTE_ITERATIONS := 0
+$(TOP_BUILD)/%: export DROUTE_ITERATIONS := 2
 
 # final
 $(TOP_BUILD)/%: export FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
                                      DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
 $(TOP_BUILD)/%: export RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 
-# The detailed router alone runs on twelve threads. Its first pass took
-# 52 minutes on eight with a peak of 24 GB, and the second needs 30 GB
-# and about as long, so the first full pass stops after the first
-# (-droute_end_iter counts from 0). Nothing else may route beside it.
-OPENROAD_ROUTE := openroad -exit -no_init -no_splash -threads 12
+# The detailed router alone runs on fourteen threads. Its first pass took
+# 52 minutes on eight with a peak of 24 GB, and the second needs 30 GB, so
+# nothing else may route beside it. It stops after three passes
+# (-droute_end_iter counts from 0).
+OPENROAD_ROUTE := openroad -exit -no_init -no_splash -threads 14
 
 # -----------------------------------------------------------------------------
 # Clock trees

@@ -7,7 +7,9 @@
 #
 # VDD and VSS bumps stand in a checkerboard on a 40 um pitch, lined up on the
 # PLL centre, where the bump is VDDPLL. Each bump feeds every M9 strap of its
-# net under its 16 um pad.
+# net under its 16 um pad, along the whole width of the pad. M9 is thin, so
+# a single point at the pad's centre would crowd a bump's current into one
+# spot of the strap.
 
 import sys
 
@@ -15,6 +17,7 @@ import odb
 
 PITCH = 40.0
 PAD = 16.0
+STEP = 2.0
 LAYER = "M9"
 
 
@@ -62,8 +65,12 @@ def main():
             points = []
             for box in wires[net]:
                 strap_x = (box.xMin() + box.xMax()) / 2 / dbu
-                if abs(strap_x - x) <= PAD / 2 and box.yMin() / dbu <= y <= box.yMax() / dbu:
-                    points.append((strap_x, y))
+                if abs(strap_x - x) > PAD / 2:
+                    continue
+                for index in range(int(PAD / STEP) + 1):
+                    point_y = y - PAD / 2 + index * STEP
+                    if box.yMin() / dbu <= point_y <= box.yMax() / dbu:
+                        points.append((strap_x, point_y))
             if not points:
                 raise SystemExit(f"bump {net} at ({x:.2f}, {y:.2f}) has no {LAYER} strap under it")
             sources[net] += points

@@ -114,7 +114,7 @@ buffer_ports
 
 # buffer_ports passes over inputs held by case analysis, so the mode pins
 # get their port buffers by hand.
-foreach port {test_mode scan_en} {
+foreach port {test_mode scan_en pll_bypass} {
   insert_buffer -net $port -buffer_cell $::env(PORT_BUFFER) -buffer_name ${port}_port_buffer
 }
 
