@@ -108,6 +108,26 @@ names  = ["apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]"
 reason = "no register has a writable bit above 13 (interface section 4: PLL_CTRL [0] and [13:8], STATUS [1:0], SCALE [7:0]; unused bits are ignored on write), so nothing reads write-data bits 31 to 14"
 
 # -----------------------------------------------------------------------------
+# registers moved by synthesis
+# -----------------------------------------------------------------------------
+
+# The job's root count fits 25 bits (12 x 13 bits of product), so Yosys drops
+# the constant lanes of the collector's descriptor memory and renumbers the
+# 50 bits it keeps.
+[[retimed]]
+registers = ["u_collector.queue_roots*"]
+reason    = "opt_mem drops the constant-zero lanes 25 to 31 and 57 to 63 of each slice's descriptor memory, and memory_map numbers the 50 kept bits anew, so the netlist's queue_roots[s][25+b] holds the RTL's queue_roots[s][32+b]"
+
+[[retimed]]
+registers = ["u_dispatch.record[*].u_record.header_word[0]", "u_dispatch.preload_beat[1]"]
+reason    = "opt_dff removes flops without reset that only ever load 1: header_word[0] takes the header's fixed low nibble 4'b0001, and preload_beat[1] takes 2 + pick_quartet[2] in slot 0"
+
+[[retimed]]
+registers = ["u_dispatch.u_engine.rr_insn[12]", "u_dispatch.u_engine.rr_insn[13]", "u_dispatch.u_engine.rr_insn[14]",
+             "u_dispatch.u_engine.rr_insn[15]", "u_dispatch.u_engine.rr_insn[16]", "u_dispatch.u_engine.rr_insn[17]"]
+reason    = "proc_rom turns the constant table eri_rw_const into a ROM and memory_dff moves its address register rr_insn[17:12] behind it, as the 31 flops u_dispatch.u_engine.constant (data bits 28 and 29 are equal in every entry, so one flop serves both)"
+
+# -----------------------------------------------------------------------------
 # crossings
 # -----------------------------------------------------------------------------
 
