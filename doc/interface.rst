@@ -55,8 +55,10 @@ Port                         Dir   Width Domain       Function
 
 Both NoC streams transfer a beat on a rising edge of ``noc_clk`` at which
 valid and ready are both high. ``noc_in_ready`` and ``noc_out_valid`` are
-low while the NoC domain or the core domain is in reset. The outbound data,
-last and valid come from a port register, so the router sees them one
+low while the NoC domain or the core domain is in reset. Once the header of
+a result packet has been sent, ``noc_out_valid`` stays high up to the
+packet's last beat unless the core domain is reset in between. The outbound
+data, last and valid come from a port register, so the router sees them one
 register and one gate from ``noc_clk``. Static pins change only while every
 reset is asserted.
 

@@ -138,6 +138,56 @@ sent over the result link as soon as its last sum has been written, while
 the next job's first quartet proceeds. A first-quartet write to an entry
 waits until that entry has been drained.
 
+2.4 Outbound crossing
+---------------------
+
+The outbound FIFO is held in two 64x64 two-clock SRAMs, one for each 64-bit
+half of a beat. The collector fills a packet's region above the committed
+write pointer, header last, and the pointer then moves past the whole packet
+in one core cycle. The NoC side moves its committed read pointer past a
+packet only when the packet's last beat has been sent, so after a NoC reset
+that packet is sent again from its header.
+
+A committed pointer moves by 2 to 9 entries at a time and is therefore never
+synchronised itself. A synchroniser that samples several changing bits of a
+Gray word can decode a pointer that was never written, which would let the
+NoC side send unwritten entries or the core side overwrite unsent ones.
+Each side shows the other a copy that follows its committed pointer by one
+entry per cycle of its own clock, and only this copy enters a two-stage
+synchroniser as a Gray word. The copies keep up with the traffic, because
+the collector writes at most one beat per core cycle and the port sends at
+most one beat per NoC cycle.
+
+The copy of the write pointer passes through the inside of packets, so the
+NoC side does not fetch up to it directly. The core side keeps a packet end
+flag for each entry. The lane 0 write of an entry clears its flag, and the
+publication of a packet sets the flag of its last entry. The NoC side scans
+the flags one entry per cycle up to the synchronised copy and moves its
+visible pointer past every flag it finds. Beats are fetched only below the
+visible pointer, so a packet is sent only when it is whole in the FIFO, and
+its beats leave without a gap. After a NoC reset the scan starts again at the
+committed read pointer.
+
+The pointers and flags of the crossing are listed below.
+
+===================== ============ ============ ================================================
+Signal                Clock        Crossing     Use
+===================== ============ ============ ================================================
+``write_pointer``     ``core_clk`` none         committed, moves past each published packet
+``write_shown``       ``core_clk`` Gray word    follows ``write_pointer`` one entry per cycle
+``packet_end``        ``core_clk`` held data    set at the last entry of each published packet
+``visible_pointer``   ``noc_clk``  none         past the last whole packet found by the scan
+``read_pointer``      ``noc_clk``  none         committed, moves past each sent packet
+``read_shown``        ``noc_clk``  Gray word    follows ``read_pointer`` one entry per cycle
+===================== ============ ============ ================================================
+
+A Gray word must change in at most one bit per cycle of its own clock. The
+only exception is the clear of both pointers and both copies, which runs
+while both domains are in reset (section 4.4), when neither side uses the
+other's word. A flag is read only below the synchronised write copy, where
+the core side writes nothing, so it has been stable for at least two NoC
+cycles when it is read.
+
 3. Throughput and latency
 =========================
 
@@ -196,8 +246,8 @@ Clock         Source                                       Period               
 
 The uncertainty is 40 ps for setup and 10 ps for hold on every clock.
 Every crossing goes through a synchroniser, a Gray-coded pointer or a
-request and acknowledge handshake, and is bounded by a maximum delay of
-1.0 ns.
+request and acknowledge handshake, or carries data held stable behind one of
+them, and is bounded by a maximum delay of 1.0 ns.
 
 4.2 Modes
 ---------

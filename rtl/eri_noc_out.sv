@@ -31,6 +31,11 @@ module eri_noc_out (
   // side keeps every published packet and restarts the one being sent. Both
   // pointers are cleared together, by a four-phase handshake, only when the
   // core side finds both sides down.
+  //
+  // The committed pointers move a whole packet at a time, so neither is sent
+  // across as it is. Each side shows the other a copy that follows it one
+  // entry per cycle, whose Gray word changes in one bit per cycle. The NoC
+  // side finds whole packets below the write copy from the packet end flags.
 
   // core side
   logic [2:0] core_settle;
@@ -39,7 +44,11 @@ module eri_noc_out (
   logic [2:0] withdraw_count;
   logic       clear_request;
   logic [6:0] write_pointer_next;
+  logic       write_clear;
+  logic [6:0] write_shown;
   logic [6:0] write_gray;
+  logic [5:0] publish_end;
+  logic [63:0] packet_end;
   logic [6:0] read_gray_core;
 
   // NoC side
@@ -50,7 +59,11 @@ module eri_noc_out (
   logic       clear_ack;
   logic [6:0] write_gray_noc;
   logic [6:0] write_pointer_noc;
+  logic [6:0] scan_pointer;
+  logic [6:0] visible_pointer;
   logic [6:0] read_pointer;
+  logic       read_clear;
+  logic [6:0] read_shown;
   logic [6:0] read_gray;
   logic [6:0] fetch_pointer;
   logic       fetch;
@@ -77,6 +90,10 @@ module eri_noc_out (
   logic         arrive_last;
   logic         send_enable;
   logic         send;
+
+  function automatic logic [6:0] binary_to_gray(input logic [6:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
 
   function automatic logic [6:0] gray_to_binary(input logic [6:0] gray);
     logic [6:0] binary;
@@ -154,14 +171,40 @@ module eri_noc_out (
 
   // committed write pointer, kept through a core reset
   assign write_pointer_next = write_pointer + 7'(publish_valid ? publish_beats : 4'd0);
+  assign write_clear = !core_up && clear_request && clear_ack_core;
 
   always_ff @(posedge core_clk) begin
-    if (!core_up && clear_request && clear_ack_core) begin
+    if (write_clear) begin
       write_pointer <= '0;
-      write_gray <= '0;
     end else if (core_up) begin
       write_pointer <= write_pointer_next;
-      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+    end
+  end
+
+  // write pointer shown to the NoC side
+  always_ff @(posedge core_clk) begin
+    if (write_clear) begin
+      write_shown <= '0;
+      write_gray <= '0;
+    end else if (write_shown != write_pointer) begin
+      write_shown <= write_shown + 7'd1;
+      write_gray <= binary_to_gray(write_shown + 7'd1);
+    end
+  end
+
+  // Every entry of a packet takes a lane 0 write before the packet is
+  // published, which clears its flag, and the publication sets the flag of
+  // its last entry. The NoC side reads a flag only below the shown pointer,
+  // where the core side writes nothing.
+  assign publish_end = 6'(write_pointer_next - 7'd1);
+
+  always_ff @(posedge core_clk) begin
+    for (int entry = 0; entry < 64; entry++) begin
+      if (core_up && publish_valid && publish_end == 6'(entry)) begin
+        packet_end[entry] <= 1'b1;
+      end else if (core_up && write_valid[0] && write_address[0] == 6'(entry)) begin
+        packet_end[entry] <= 1'b0;
+      end
     end
   end
 
@@ -228,21 +271,46 @@ module eri_noc_out (
 
   // committed read pointer, kept through a NoC reset
   assign send = noc_out_valid & noc_out_ready;
+  assign read_clear = !noc_up && clear_request_noc;
 
   always_ff @(posedge noc_clk) begin
-    if (!noc_up && clear_request_noc) begin
+    if (read_clear) begin
       read_pointer <= '0;
-      read_gray <= '0;
     end else if (send && noc_out_last) begin
       read_pointer <= port_after;
-      read_gray <= port_after ^ (port_after >> 1);
+    end
+  end
+
+  // read pointer shown to the core side
+  always_ff @(posedge noc_clk) begin
+    if (read_clear) begin
+      read_shown <= '0;
+      read_gray <= '0;
+    end else if (read_shown != read_pointer) begin
+      read_shown <= read_shown + 7'd1;
+      read_gray <= binary_to_gray(read_shown + 7'd1);
+    end
+  end
+
+  // The scan checks the end flag of every entry below the shown write
+  // pointer, and the visible pointer moves only to the end of a packet. Both
+  // start again from the committed read pointer after a NoC reset.
+  always_ff @(posedge noc_clk) begin
+    if (!noc_up) begin
+      scan_pointer <= read_pointer;
+      visible_pointer <= read_pointer;
+    end else if (scan_pointer != write_pointer_noc) begin
+      scan_pointer <= scan_pointer + 7'd1;
+      if (packet_end[scan_pointer[5:0]]) begin
+        visible_pointer <= scan_pointer + 7'd1;
+      end
     end
   end
 
   // Fetch ahead while the read pipeline, the port register and the buffer
   // behind it have room for four beats.
   assign held = 3'(port_full) + buffer_count;
-  assign fetch = noc_up & (fetch_pointer != write_pointer_noc) & (in_flight + held < 3'd4);
+  assign fetch = noc_up & (fetch_pointer != visible_pointer) & (in_flight + held < 3'd4);
 
   always_ff @(posedge noc_clk or negedge noc_rst_n) begin
     if (!noc_rst_n) begin

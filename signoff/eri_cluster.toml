@@ -179,6 +179,20 @@ scheme = "synchroniser"
 from   = ["u_noc_in.core_toggle", "u_noc_in.noc_toggle", "u_noc_in.return_toggle"]
 reason = "eight-bit toggle words, one bit per job slot, each bit into its own two-stage synchroniser; every bit is an independent slot-ownership flag (a publish, take or free flips one slot's bit), so a sample that mixes old and new bits still gives a valid state for each slot"
 
+# Pointer copies of the outbound FIFO. Each follows its committed pointer
+# one entry per cycle, so its Gray word changes in one bit per cycle (both
+# are cleared together only while both domains are in reset).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_noc_out.write_gray", "u_noc_out.read_gray"]
+reason = "Gray words of the outbound FIFO's shown write and read pointers, each bit into a two-stage synchroniser (u_noc_out.u_write_gray_noc, u_noc_out.u_read_gray_core); each word steps by one entry per cycle of its own clock"
+
+# The NoC side reads an end flag only below the synchronised write copy.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_noc_out.packet_end"]
+reason = "outbound packet end flags, set before the shown write pointer passes their entry and read on the NoC side only below the synchronised copy of that pointer"
+
 # Held words of the request and acknowledge handshakes.
 [[crossing]]
 scheme = "qualified"

@@ -57,6 +57,7 @@ module eri_result_monitor #(
   // reset checks
   int          noc_reset_cycles;
   int          core_reset_cycles;
+  bit          core_reset_in_packet;
 
   initial begin
     for (int i = 0; i < EXPECT_LINES; i++)
@@ -92,6 +93,7 @@ module eri_result_monitor #(
     cycle             = 0;
     noc_reset_cycles  = 0;
     core_reset_cycles = 0;
+    core_reset_in_packet = 0;
   end
 
   // only the first failure is reported, since the run ends in this time step
@@ -236,8 +238,14 @@ module eri_result_monitor #(
       if (packet.size() != 0)
         restarts++;
       packet.delete();
+      core_reset_in_packet = !core_rst_n;
     end else begin
       cycle++;
+      // a packet's beats follow its header without a gap unless the core side is reset in between
+      if (!core_rst_n)
+        core_reset_in_packet = 1;
+      if (packet.size() != 0 && !noc_out_valid && !core_reset_in_packet)
+        fail($sformatf("noc_out_valid fell after beat %0d of the packet with header %032h", packet.size(), packet[0]));
       if (noc_out_valid && noc_out_ready) begin
         packet.push_back(noc_out_data);
         if (packet.size() == 1) begin
@@ -249,6 +257,7 @@ module eri_result_monitor #(
         if (noc_out_last) begin
           check_packet();
           packet.delete();
+          core_reset_in_packet = !core_rst_n;
         end else if (packet.size() > 9) begin
           fail($sformatf("result packet with header %032h runs past nine beats", packet[0]));
         end

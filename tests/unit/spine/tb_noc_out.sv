@@ -218,6 +218,8 @@ module tb_noc_out;
   // ---------------------------------------------------------------------------
 
   int core_down_cycles = 0;
+  bit core_reset_in_packet = 0;
+  int gaps = 0;
 
   always @(posedge noc_clk) begin
     core_down_cycles = core_rst_n ? 0 : core_down_cycles + 1;
@@ -225,6 +227,63 @@ module tb_noc_out;
       $display("ERROR noc_out_valid high while a side is in reset");
       errors++;
     end
+  end
+
+  // A packet's beats follow its header without a gap unless the core side
+  // is reset in between.
+  always @(posedge noc_clk) begin
+    if (!core_rst_n) begin
+      core_reset_in_packet = 1;
+    end
+    if (noc_rst_n && beat_index != 0 && !noc_out_valid && !core_reset_in_packet) begin
+      gaps++;
+      errors++;
+      if (gaps <= 4) begin
+        $display("ERROR noc_out_valid low after beat %0d of a packet", beat_index);
+      end
+    end
+    if (!noc_rst_n || (noc_out_valid && noc_out_ready && noc_out_last)) begin
+      core_reset_in_packet = !core_rst_n;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Gray words into the synchronisers
+  // ---------------------------------------------------------------------------
+
+  // Each word may change in one bit per cycle of its own clock. Only the
+  // clear, which runs while both sides are down, may take it to zero at once.
+  logic [6:0] write_gray_seen;
+  logic [6:0] read_gray_seen;
+  bit         write_clear_seen = 0;
+  bit         read_clear_seen = 0;
+  int         gray_errors = 0;
+
+  task automatic check_gray(string name, logic [6:0] previous, logic [6:0] current, bit clear);
+    if ($countones(previous ^ current) > 1 && !(clear && current == '0)) begin
+      gray_errors++;
+      errors++;
+      if (gray_errors <= 4) begin
+        $display("ERROR %s Gray word steps from %07b to %07b, %0d bits at once", name, previous, current,
+                 $countones(previous ^ current));
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (!$isunknown(write_gray_seen)) begin
+      check_gray("write", write_gray_seen, dut.u_write_gray_noc.d, write_clear_seen);
+    end
+    write_gray_seen = dut.u_write_gray_noc.d;
+    write_clear_seen = dut.clear_request;
+  end
+
+  always @(posedge noc_clk) begin
+    if (!$isunknown(read_gray_seen)) begin
+      check_gray("read", read_gray_seen, dut.u_read_gray_core.d, read_clear_seen);
+    end
+    read_gray_seen = dut.u_read_gray_core.d;
+    read_clear_seen = dut.clear_request_noc;
   end
 
   // ---------------------------------------------------------------------------
@@ -301,7 +360,8 @@ module tb_noc_out;
         errors++;
       end
     end
-    $display("packets written %0d, received %0d, cleared %0d, resets %0d", next_id - 1, received, dropped + expected.size(), resets);
+    $display("packets written %0d, received %0d, cleared %0d, resets %0d, Gray errors %0d", next_id - 1, received,
+             dropped + expected.size(), resets, gray_errors);
     if (errors == 0 && received > packets_wanted / 2) begin
       $display("BENCH PASS");
     end else begin
