@@ -21,3 +21,4 @@ top-10,eri_cluster,6_1_groute,87939,409.2 x 336.4,,-16.5,-252.4,-100.2,1145,not 
 slice-09,eri_slice,7_final,49347,138.3 x 161.2,56.0,30.8,0.0,6.5,0,0,leaf clusters of 16 (SS 217 to 258 ps; skew 41 ps); worst clock pin slew 71.5 ps at SS after routing
 slice-10,eri_slice,7_final,50112,138.3 x 161.2,56.4,16.4,0.0,10.5,0,0,leaf drivers over 52 ps of clock slew at global route upsized (5); SS 226 to 261 ps; worst clock pin slew 57.5 ps at SS; sign-off: clocks pass; two data pins 0.7 and 4.1 ps over the slew limit
 top-11,eri_cluster,7_final,177561,409.4 x 336.7,,-36.9,-392.5,-71.2,1113,49142,one detailed-route pass on the top-10 global route; GDS with slice-10; sign-off: 9 groups pass (bench; coverage; mutants; sdc; exceptions; constrained; design; goals; lock); flat insertion 651.1 ps at SS; skew 199 ps; IR 4.2/5.3%
+slice-11,eri_slice,7_final,50126,138.3 x 161.2,55.6,13.4,0.0,10.4,0,0,repair at global route 10% under the slew and capacitance limits; worst data pin slew 308.6 ps at SS; sign-off: SIGNOFF PASS (28 groups) once the stale electrical pending row was removed

@@ -79,3 +79,51 @@ Repair at global route aimed at the 320 ps limit itself, and routing
 added the last few picoseconds. The next build repairs with a 10% margin.
 The rows eri_slice:clocks and eri_slice:record were removed, since the run
 found nothing under them, and runs/signoff.csv holds this run's figures.
+
+5. Repair 10% under the slew limit (slice-11)
+=============================================
+
+The route stage now runs repair_design at global route with a slew and
+capacitance margin of 10%, so that the extracted wires keep data pins
+under the 320 ps limit. The rest of the slice flow is unchanged, and the
+build started from an empty folder. The flow's own lines::
+
+    6_repaired wns 1.7  tns 0.0  hold 13.8  (ps)
+    7_final    wns 13.4  tns 0.0  hold 10.4  (ps)
+    7_final clock worst clock pin slew 56.3 ps
+
+The whole sign-off run of slice-11 failed only on the pending row of the
+electrical group, since nothing failed under it any more::
+
+    pass slew/func/SS: 0 pins over; worst _54321_/A 0.3086 ns (at most 0.32)
+    fail pending/*: nothing fails under the pending row eri_slice:electrical: remove the row
+
+The table compares the two builds.
+
+============================== ================ ================
+Figure                         slice-10         slice-11
+============================== ================ ================
+Worst data pin slew at SS      324.1 ps         308.6 ps
+Sign-off clock slew at TT      55.1 ps          54.3 ps
+Tree at SS, min to max         226 to 261 ps    224 to 261 ps
+Setup at SS / hold at FF       +16.4 / +10.5 ps +13.4 / +10.4 ps
+Cells (final database)         50,112           50,126
+Routed utilisation (own check) 55.6%            55.6%
+============================== ================ ================
+
+The row was removed and the whole run was repeated for the verdict, which
+section 6 gives. The routed utilisation still misses the own check's 54%
+bar, as before, because of the hold buffers.
+
+6. Verdict (slice-11)
+=====================
+
+With the electrical row removed, the whole sign-off run of slice-11 in
+func, bypass and shift ended::
+
+    SIGNOFF PASS eri_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its figures lie within 2% of those that runs/signoff.csv holds from
+slice-10, so the record check passed and the file was not renewed. The
+project's own utilisation check still fails (55.6% against at most 54%)
+and stays in the pending list.
