@@ -22,3 +22,4 @@ slice-09,eri_slice,7_final,49347,138.3 x 161.2,56.0,30.8,0.0,6.5,0,0,leaf cluste
 slice-10,eri_slice,7_final,50112,138.3 x 161.2,56.4,16.4,0.0,10.5,0,0,leaf drivers over 52 ps of clock slew at global route upsized (5); SS 226 to 261 ps; worst clock pin slew 57.5 ps at SS; sign-off: clocks pass; two data pins 0.7 and 4.1 ps over the slew limit
 top-11,eri_cluster,7_final,177561,409.4 x 336.7,,-36.9,-392.5,-71.2,1113,49142,one detailed-route pass on the top-10 global route; GDS with slice-10; sign-off: 9 groups pass (bench; coverage; mutants; sdc; exceptions; constrained; design; goals; lock); flat insertion 651.1 ps at SS; skew 199 ps; IR 4.2/5.3%
 slice-11,eri_slice,7_final,50126,138.3 x 161.2,55.6,13.4,0.0,10.4,0,0,repair at global route 10% under the slew and capacitance limits; worst data pin slew 308.6 ps at SS; sign-off: SIGNOFF PASS (28 groups) once the stale electrical pending row was removed
+top-12,eri_cluster,7_final,178151,409.4 x 336.7,,-36.7,-126.1,-20.9,1070,12195,three detailed-route passes; placed and routed on slice-11 abstracts from before its routing; GDS with slice-11; sign-off: 18 groups pass; flat insertion 593.1 ps at SS (passes); skew 148.4 ps; IR 3.48/4.00%

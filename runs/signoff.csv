@@ -1,20 +1,20 @@
 name,figure,value
 eri_cluster,bench_fma_units,1
 eri_cluster,bench_integral_roots_per_kcycle,2000
-eri_cluster,cell_area_um2,12914.7
+eri_cluster,cell_area_um2,12993.6
 eri_cluster,core_area_um2,137850
 eri_cluster,die_area_um2,137850
 eri_cluster,excepted_endpoints,948
 eri_cluster,exceptions,17
-eri_cluster,hold_slack_ns,-0.071212
+eri_cluster,hold_slack_ns,-0.020861
 eri_cluster,integral_roots_per_unit_kcycle,2000
 eri_cluster,max_delays_ns,1
 eri_cluster,period_ns,10
-eri_cluster,power_mw,345.331
-eri_cluster,setup_slack_ns,-0.036906
+eri_cluster,power_mw,345.323
+eri_cluster,setup_slack_ns,-0.037861
 eri_cluster,synth_cells,72767
 eri_cluster,timed_endpoints,112523
-eri_cluster,wire_length_um,831757
+eri_cluster,wire_length_um,815483
 eri_slice,bench_fma_units,1
 eri_slice,bench_integral_roots_per_kcycle,2000
 eri_slice,cell_area_um2,7084.63

@@ -10,62 +10,81 @@ FMA units and accumulate the integrals in 64-bit fixed point. Results leave
 on a 128-bit stream. The block is built in ASAP7 for an 800 MHz core clock
 with 50 SRAMs, from SystemVerilog RTL through an own OpenROAD Tcl flow.
 
-![Routed cluster top, run top-11, signal layers M2 to M7](runs/pictures/eri_cluster_layout.png)
+![Routed cluster top, run top-12, signal layers M2 to M7](runs/pictures/eri_cluster_layout.png)
 
 ## Status
 
-The design is **not signed off**. The figures below are from the runs named
-in the last column (records in `runs/`), on the RTL of commit 3632c12, at
-which RTL freeze was declared after the first full pass (specification,
-section 7), and on the flow of the commit that adds this text.
+The slice is **signed off**: the whole run of slice-11 in func, bypass and
+shift gave SIGNOFF PASS. The cluster is **not signed off**. The slice
+figures below come from slice-11, built with the slice flow of commit
+adee42a and judged whole on commit 8df825d, and the top figures from run
+top-12 on the RTL of 3632c12 and the flow of commit 2ba3e2b (records in
+`runs/`). RTL freeze was declared on 3632c12 after the
+first full pass (specification, section 7). One RTL change has been made
+since, for a reason from a review: the outbound crossing's pointers now
+cross one Gray step per cycle (commit b3425ac, specification, section 2.4).
+No layout of the top carries that change yet, so top-12's netlist is one
+module behind the RTL.
 
 Closed: specification, interface and review table; bit-exact reference
 model; full RTL of both levels; testbench (12 runs) with the throughput goal
 met; coverage bench with 100% of lines and branches, run in CI; mutants
-above both bars; the first full pass of both levels, each with GDS, views
-and a whole sign-off run in func, bypass and shift (slice-10, top-11); the
-slice through every sign-off group but one; the project's own checks on the
-final netlists of both levels, with their bad-input twins; the hand-off
-folder (`make handoff`).
+above both bars; both levels with GDS, views and a whole sign-off run in
+func, bypass and shift; the slice's sign-off; the top's structure check
+(unread write-data bits listed) and `rtl` check, and its crossing list but
+for the outbound pointers that top-12 still has in their old form; the
+flat insertion delay; the
+project's own checks on the final netlists, with their bad-input twins; the
+hand-off folder (`make handoff`).
 
 Open (each with its figure and cause in `signoff/pending`):
 
-- Slice: two data pins 0.7 and 4.1 ps over the 320 ps slew limit at SS
-  (slice-10). A rebuild that repairs 10% under the limit is next. The
-  routed slice is at 55.6% utilisation against the 53% of its outline.
-- Top: the detailed router ran one pass and left 49,142 violations
-  (1,606 shorts at sign-off), concentrated over the root-weight engine's
-  register file, where the hold misses (-71.2 ps at FF) and the latest
-  clock arrivals (651.1 ps flat at SS against 595, skew 199 ps) also lie.
-  Setup -36.9 ps, static drop 4.2% and 5.3% against 2.0%, slew, clock
-  slew, 405 unlisted crossings, 18 unread inputs, and 163 registers whose
-  next state differs from the RTL in the sign-off's `rtl` check.
+- Top routing: three detailed-route passes left 12,195 violations, 85% of
+  them over the root-weight unit's register file (x 160 to 260 um, y 60 to
+  100 um), whose read multiplexers fill 69% of the rows there.
+- Top timing: setup -37.9 ps at SS (10 endpoints, the NoC inbound data
+  registers) and hold -20.9 ps at FF (29 endpoints, scan inputs in the
+  register file) at sign-off, with 79 data pins and 35 clock pins over
+  their slew limits.
+- Core clock skew: 148.4 ps flat at SS against 100 ps. The slices arrive
+  at 445 to 519 ps and the spine at 501 to 593 ps, the register file last.
+- Top power grid: static drop 3.48% on VDD and 4.00% on VSS against
+  2.0%, worst at the outbound crossing SRAMs at the south end.
+- Top abstract: top-12 was placed and routed on an abstract of the slice
+  written before its routing, so the sign-off's macros check finds other
+  obstructions in the routed slice's LEF.
+- The routed slice is at 55.6% utilisation against the 53% of its outline.
 - Cell counts and die far above the plan (below).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Integral-roots per kcycle and FMA unit | at least 2000 | 2000 (FMA_UNITS = 1) | bench `workload` |
 | Testbench | every run passes | 12 of 12 runs, 17 of 17 items | `signoff --only bench` |
-| Gate-level simulation, slice and top | every run from ones and three random starts | passes | slice-10, top-11 sign-off |
-| Coverage, lines and branches | 90% | 100% and 100% (main bench alone 99.4%, 99.3%) | coverage run of 022aff6 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | mutants run 4 |
-| Slice setup / hold after routing | 0 / 0 | +16.4 ps SS / +10.5 ps FF | slice-10 |
-| Slice router violations | 0 | 0 | slice-10 |
-| Slice clock pin slew at TT | 60 ps | 55.1 ps | slice-10 sign-off |
-| Slice IR drop | 1.0% | 0.85% | slice-07 sign-off |
-| Slice clock tree | 300 ps planned | 226 to 261 ps SS, skew 36 ps | slice-10 |
-| Top setup / hold at sign-off | 0 / 0 | -36.9 ps SS / -71.2 ps FF | top-11 sign-off |
-| Top global-route overflow | 0 | 1,113, on M7 over the slices' M6 strap pins | top-10 |
-| Top router violations | 0 | 49,142 after one pass | top-11 |
-| Top IR drop | 2.0% | 4.2% VDD, 5.3% VSS | top-11 sign-off |
-| Core insertion delay from the PLL | at most 595 ps | 651.1 ps SS, 526.3 ps TT, 455.2 ps FF, flat | own check, top-11 and slice-10 |
-| Core clock skew | at most 100 ps | 199.0 ps SS, flat | own check, top-11 and slice-10 |
-| SLVT share of cells | at most 32% | 2.6% of the whole cluster | own check, top-11 and slice-10 |
+| Gate-level simulation, slice and top | every run from ones and three random starts | passes | slice-11, top-12 sign-off |
+| Coverage, lines and branches | 90% | 100% and 100%, cluster and slice | top-12, slice-11 sign-off |
+| Mutants caught, all and control | 85% and 70% | slice 29 of 30 and 18 of 20; cluster 28 of 30 and 18 of 20 | slice-11, top-12 sign-off |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups | slice-11 |
+| Slice setup / hold after routing | 0 / 0 | +13.4 ps SS / +10.4 ps FF | slice-11 |
+| Slice router violations | 0 | 0 | slice-11 |
+| Slice clock pin slew at TT | 60 ps | 54.3 ps | slice-11 sign-off |
+| Slice data pin slew at SS | 320 ps | 308.6 ps | slice-11 sign-off |
+| Slice IR drop | 1.0% | 0.57% VDD, 0.83% VSS | slice-11 sign-off |
+| Slice clock tree | 300 ps planned | 224 to 261 ps SS, skew 37 ps | slice-11 |
+| Top sign-off | SIGNOFF PASS | FAIL, 18 groups pass | top-12 |
+| Top setup / hold at sign-off | 0 / 0 | -37.9 ps SS / -20.9 ps FF | top-12 sign-off |
+| Top global-route overflow | 0 | 1,070, on M6 and M7 over the slices' M6 strap pins | top-12 |
+| Top router violations | 0 | 12,195 after three passes | top-12 |
+| Top IR drop | 2.0% | 3.48% VDD, 4.00% VSS | top-12 sign-off |
+| IR drop, slice plus top | 3% | 4.1% VDD, 4.8% VSS, 0.3% VDDPLL | own check, top-12 and slice-11 |
+| Core insertion delay from the PLL | at most 595 ps | 593.1 ps SS, 470.0 ps TT, 400.0 ps FF, flat | own check, top-12 and slice-11 |
+| Core clock skew | at most 100 ps | 148.4 ps SS, 123.7 ps TT, 111.5 ps FF, flat | own check, top-12 and slice-11 |
+| Flat setup / hold, func | 0 / 0 | -38.0 ps SS / -42.1 ps SS, -27.7 ps FF | own check, top-12 and slice-11 |
+| SLVT share of cells | at most 32% | 2.4% of the whole cluster (slice 3.1%, spine 0.8%) | own check, top-12 and slice-11 |
 | Record latency, spine to slice | 3 cycles | passes | own check, final netlists |
-| Result latency, slice to crossing | 4 cycles | 3 stages in the netlist, 4 cycles simulated | own check, final netlists |
-| Slice utilisation at the outline | 53% | 53.1% at floorplan, 55.6% routed (own check) | slice-10 |
-| Cluster outline | about 330 x 285 um | 409.4 x 336.7 um | top-11 |
-| Cells, slice | 26,000 planned | 44,164 | slice-10 |
+| Result latency, slice to crossing | 4 cycles | passes | own check, final netlists |
+| Slice utilisation at the outline | 53% | 53.1% at floorplan, 55.6% routed (own check) | slice-11 |
+| Cluster outline | about 330 x 285 um | 409.4 x 336.7 um | top-12 |
+| Cells, slice | 26,000 planned | 44,164 | slice-11 |
 | Cells, spine's own logic | 16,000 planned | 72,782 | top-09 |
 
 With one FMA unit per slice, the nearest setting to the planned slice size,
