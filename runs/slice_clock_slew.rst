@@ -127,3 +127,9 @@ Its figures lie within 2% of those that runs/signoff.csv holds from
 slice-10, so the record check passed and the file was not renewed. The
 project's own utilisation check still fails (55.6% against at most 54%)
 and stays in the pending list.
+
+The slice's bench runs inside the cluster's testbench, so the outbound
+crossing change of b3425ac, which reached the checkout during that run,
+changed one of its inputs. The whole run was therefore repeated on commit
+983845d with the same verdict, 28 groups passing. A run of the top's
+levels check on that commit then passed.

@@ -17,7 +17,7 @@ with 50 SRAMs, from SystemVerilog RTL through an own OpenROAD Tcl flow.
 The slice is **signed off**: the whole run of slice-11 in func, bypass and
 shift gave SIGNOFF PASS. The cluster is **not signed off**. The slice
 figures below come from slice-11, built with the slice flow of commit
-adee42a and judged whole on commit 8df825d, and the top figures from run
+adee42a and judged whole on commit 983845d, and the top figures from run
 top-12 on the RTL of 3632c12 and the flow of commit 2ba3e2b (records in
 `runs/`). RTL freeze was declared on 3632c12 after the
 first full pass (specification, section 7). One RTL change has been made
