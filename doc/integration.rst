@@ -10,83 +10,322 @@ ERI cluster integration notes
 1. Block
 ========
 
-The ERI cluster is one hard block, placed 32 times on the die. Each copy
-abuts its NoC router on the south edge and takes APB, the reference clock,
-its reset and the test pins on the north edge. It has two core supply nets,
-VDD and VSS, and the PLL's own supply VDDPLL, each fed from bumps above the
-block on M9. The ports and their behaviour are given in the ERI cluster
-interface document. This note gives what chip assembly needs beyond that.
+The ERI cluster ``eri_cluster`` is one hard block of 409.428 x 336.690 um,
+placed 32 times on the chip. Each copy abuts its NoC router along the
+south edge and takes APB, the reference clock, its reset and the test pins
+on the north edge. It has the core supplies VDD and VSS and the PLL's own
+supply VDDPLL, all fed from bumps above the block on M9. The ports and
+their behaviour are given in the ERI cluster interface document, and this
+note gives what chip assembly needs beyond that.
+
+The latest complete top run is top-12, built on slice-11, the latest slice
+run. Every figure below names the run it comes from. The slice is signed
+off and the cluster is not (section 10).
 
 2. Hand-off items
 =================
 
-The items below are built by ``make`` from the repository. The table gives
-their state at the commit named in the README.
+``make handoff`` brings both levels up to date and writes every file into
+one folder, with a subfolder for each level. ``make handoff-folder`` writes
+the folder from the final files as they stand, and ``HANDOFF_TOP_BUILD``
+points it at an earlier run. The folder of top-12 and slice-11 was written
+with ``make -j2 handoff-folder HANDOFF_TOP_BUILD=build/top12``. The items
+and their state are listed below.
 
-===================================== ================================================ ===============================
-Item                                  Produced by                                      State
-===================================== ================================================ ===============================
-Slice netlist, routed database, GDS    ``make slice-final``                             built, routed clean
-Slice LEF and Liberty (per corner)    ``make slice-views``                             from the routed slice, one
-                                                                                       session a corner
-Top netlist and placed database       ``make top-place``                               placed
-Top routed database and GDS           ``make top-final``                               not built (clock tree stage
-                                                                                       stops)
-PLL LEF and Liberty (SS, TT, FF)      ``make views``                                   built
-Pin plan                              ``flow/top/floorplan.tcl``                       built into the floorplan
-Slice port budgets                    constraints of the slice, section "port budgets" written
-Constraints by mode                   constraints of both levels, ``SDC_MODE``         func, bypass, shift
-Flat timing with parasitics           ``make check-flat-timing``                       written, waits for the top
-===================================== ================================================ ===============================
+=========== ============================================= ======================= ==================================
+Level       Files                                         Make target             State
+=========== ============================================= ======================= ==================================
+eri_slice   ``eri_slice.gds``, ``eri_slice.v``            ``slice-final``         slice-11, signed off
+eri_slice   ``eri_slice.lef``, ``eri_slice_ss.lib``,      ``slice-views``         from the routed slice-11, one
+            ``_tt.lib``, ``_ff.lib``                                              session a corner
+eri_slice   ``eri_slice_ss.spef``, ``_tt.spef``,          ``handoff``             slice-11
+            ``_ff.spef``, ``eri_slice_func.sdc``,
+            ``_bypass.sdc``, ``_shift.sdc``
+eri_cluster ``eri_cluster.gds``, ``eri_cluster.v``        ``top-final top-gds``   top-12, not signed off
+eri_cluster ``eri_cluster.lef``, ``eri_cluster_ss.lib``,  ``top-views``           from top-12, one session a corner
+            ``_tt.lib``, ``_ff.lib``
+eri_cluster ``eri_cluster_ss.spef``, ``_tt.spef``,        ``handoff``             top-12
+            ``_ff.spef``, ``eri_cluster_func.sdc``,
+            ``_bypass.sdc``, ``_shift.sdc``
+eri_cluster ``pin_plan.txt``                              ``pin-plan``            top-12 and slice-11
+eri_pll     ``eri_pll.lef``, ``eri_pll_ss.lib``,          ``views``               estimates from given figures
+            ``_tt.lib``, ``_ff.lib``, ``eri_pll.sv``
+all         read-back of every file above                 ``handoff-check``       27 of 27 sessions pass on
+                                                                                  top-12 and slice-11
+=========== ============================================= ======================= ==================================
 
-3. Clocks and timing at the boundary
-====================================
+The read-back opens each file in the tool an integrator would use: KLayout
+for GDS, OpenROAD for LEF, OpenSTA for Liberty and for each netlist with
+its SPEF at every corner and its SDC in every mode. A missing or unreadable
+file fails it, and an SDC whose core clock period or ``test_mode`` value
+does not match its mode fails it too. ``make handoff-check-bad`` runs it on
+a copy with a cut LEF, a cut SPEF, a swapped SDC and a missing Liberty, and
+passes only when all four are caught.
 
-The router's clock ``noc_clk`` times both NoC streams. Inputs arrive 400 ps
-after its edge and outputs must be captured 450 ps before the next, since
-the router abuts the block. APB pins take 5 ns each way. ``ref_clk`` feeds
-the PLL and, in bypass and shift, the core clock. All four clocks are
-asynchronous to one another, and every crossing inside the block is bounded
-by a maximum delay of 1.0 ns.
+3. Abutment with the NoC router
+===============================
 
-The slices' links to the spine run register to register. Each side keeps
-40% of the 1.25 ns period for clock-to-output, logic and wire inside its
-own outline, and the remaining 20% covers the channel wire and the skew
-between the two levels' clock trees. The slice's constraints therefore
-place its inputs 750 ps after the mean clock edge and require its outputs
-750 ps before the next.
+The 384 NoC data pins and the eight NoC control pins lie on the south edge
+in the router's order. Each group of 32 data bits runs from its lowest bit
+in the west to its highest bit in the east, two inbound groups are followed
+by one outbound group, and the control pins sit in the middle below the
+spine. The groups as placed in top-12 are given below, with x as pin
+centres from the block's south-west corner.
 
-4. Power
-========
+===== ================================================ ========= =========
+Group Pins                                             x from    x to
+===== ================================================ ========= =========
+0     ``noc_in_data[31:0]``                            0.336     32.784
+1     ``noc_in_data[63:32]``                           33.488    65.296
+2     ``noc_out_data[31:0]``                           67.408    99.024
+3     ``noc_in_data[95:64]``                           99.728    132.112
+4     ``noc_in_data[127:96]``                          132.880   165.200
+5     ``noc_out_data[63:32]``                          167.376   198.352
+..    ``noc_clk``, ``noc_rst_n``, ``noc_in_valid``,    199.248   210.064
+      ``noc_in_last``, ``noc_in_ready``,
+      ``noc_out_valid``, ``noc_out_last``,
+      ``noc_out_ready``, in this order
+6     ``noc_in_data[159:128]``                         212.368   243.472
+7     ``noc_in_data[191:160]``                         244.176   275.280
+8     ``noc_out_data[95:64]``                          277.392   309.712
+9     ``noc_in_data[223:192]``                         310.416   342.864
+10    ``noc_in_data[255:224]``                         343.568   375.248
+11    ``noc_out_data[127:96]``                         377.424   409.104
+===== ================================================ ========= =========
 
-The core supply is at the kit's nominal voltage. The PLL draws 3 mA from
-VDDPLL, which must come from its own bumps over the PLL. The power assumed
-for the SRAMs in IR analysis is 2 mW for each 256x64 and 128x64 macro, 4 mW
-for each 256x256 and 1.5 mW for each two-clock macro. The static drop budget
-is 1.0% inside a slice and 2.0% at the top, 3% in all, and 2% on VDDPLL.
+Every edge pin is a 0.032 x 0.400 um rectangle on M7 at the block edge,
+centred on an M7 track (0.064 um pitch). Pins stand at least four tracks
+(0.256 um) apart and never on the tracks under the block's M7 supply strap
+pairs, which repeat every 5.0 um. The data pins are spread evenly over
+their 33.1 um group, at least 0.704 um apart in top-12. The exact position
+of every pin is listed in ``pin_plan.txt``.
 
-5. Test
+The 128 north pins lie between x = 122.896 and 177.616 um, all west of the
+PLL halo, in the order ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[19]``,
+``scan_out[19]``, then the APB pins, then ``ref_clk``, ``core_rst_n``,
+``pll_bypass``, ``test_mode`` and ``scan_en``. No pin lies on the west or
+east edge.
+
+4. Clocks, modes and resets
+===========================
+
+The four clocks are asynchronous to one another, and every crossing inside
+the block goes through a synchroniser, a Gray-coded pointer or a handshake.
+They are listed below.
+
+============= ================================== ========================================
+Clock         Source                             Period
+============= ================================== ========================================
+``noc_clk``   port, from the router              1.0 ns, 10 ns in shift
+``apb_pclk``  port                               10 ns
+``ref_clk``   port                               10 ns
+``core_clk``  PLL (``ref_clk`` times 8 at reset) 1.25 ns in func, ``ref_clk`` in bypass
+                                                 and shift
+============= ================================== ========================================
+
+The constraints assume 40 ps of setup and 10 ps of hold uncertainty on
+every clock. The modes are set by static pins, which may change only while
+every reset is asserted, as below.
+
+========= ============= =========== ============== ========================================
+Mode      ``test_mode`` ``scan_en`` ``pll_bypass`` Core clock
+========= ============= =========== ============== ========================================
+func      0             0           0              PLL, 800 MHz
+bypass    0             0           1              ``ref_clk``, 100 MHz
+shift     1             1           free           ``ref_clk``, every clock at 100 MHz
+========= ============= =========== ============== ========================================
+
+Each domain has its own active-low reset (``noc_rst_n``, ``apb_presetn``,
+``core_rst_n``), asserted asynchronously and released through a two-stage
+synchroniser in its own clock. Every reset must be held asserted for at
+least 160 ns, which is 16 cycles of the 10 ns clocks. The PLL control
+registers return to enable at a multiplier of 8 only while both
+``apb_presetn`` and ``core_rst_n`` are asserted, so the core clock starts
+at 800 MHz without software. In func the core domain also stays in reset
+until the PLL reports lock. What each reset does at the ports is given in
+the ERI cluster interface document, section 6.
+
+5. Port budgets and loads
+=========================
+
+The block's constraints time its ports against the budgets below. Each
+delay counts from the mean arrival of its clock at the block's own
+registers, so the written SDC of each mode names the register nearest
+that mean as its reference pin. Every minimum delay is zero.
+
+============================== ============ ============== =========== ============
+Ports                          Clock        Modes          Input, max  Output, max
+============================== ============ ============== =========== ============
+NoC data and control           ``noc_clk``  func, bypass   400 ps      450 ps
+NoC data and control           ``noc_clk``  shift          5,000 ps    5,000 ps
+APB                            ``apb_pclk`` every mode     5,000 ps    5,000 ps
+Scan chains 0 to 16            ``core_clk`` func           625 ps      625 ps
+Scan chains 0 to 16            ``core_clk`` bypass, shift  5,000 ps    5,000 ps
+Scan chain 17                  ``noc_clk``  func, bypass   500 ps      500 ps
+Scan chain 17                  ``noc_clk``  shift          5,000 ps    5,000 ps
+Scan chain 18                  ``apb_pclk`` every mode     5,000 ps    5,000 ps
+Scan chain 19                  ``ref_clk``  every mode     5,000 ps    5,000 ps
+============================== ============ ============== =========== ============
+
+Every input is driven by ``BUFx4_ASAP7_75t_R``. The NoC outputs are
+loaded with 5 fF in func and bypass, because the router abuts them. Every
+other output, and the NoC outputs in shift, take 10 fF. The three resets are asynchronous and bounded
+only by a maximum delay of 1.0 ns to their synchronisers.
+
+6. Supplies, bumps and IR budget
+================================
+
+VDD and VSS are at the kit's core voltage (0.63 V at SS, 0.7 V at TT,
+0.77 V at FF). VDDPLL is at core voltage too, draws 3 mA and must come from
+its own bump over the PLL. The block draws 345.3 mW at TT on the sustained
+workload in func (top-12 sign-off, slices included), about 0.49 A.
+
+The block's grid ends in a mesh of 1.6 um straps at a 10 um pitch on M8
+and M9. The bumps stand in a checkerboard on a 40 um pitch, lined up on the
+PLL centre at (204.714, 321.690) um, where the bump is VDDPLL. Only sites
+whose 16 um pad lies wholly on the block are used, which gives the count
+below.
+
+======== ======== ================================================
+Net      Bumps    Sites
+======== ======== ================================================
+VDDPLL   1        the PLL centre
+VDD      35       (c + r) even, c from -4 to 4, r from -7 to 0
+VSS      36       (c + r) odd
+======== ======== ================================================
+
+A site lies at x = 204.714 + 40c um and y = 321.690 + 40r um. A copy must
+be placed so that these sites fall on the chip's bump grid with the same
+phase, because a shift by one pitch swaps VDD and VSS.
+
+The static IR budget of the core rails is 3% in all, and 2% on VDDPLL. It
+is shared out as below and measured from ideal sources at the bump sites,
+so the drop in the bumps, the package and the chip grid above M9 is the
+chip team's own share and comes on top.
+
+================================ ======== =======================================
+Part                             Budget   Measured in
+================================ ======== =======================================
+Slice, inside its outline        1.0%     slice sign-off
+Top, bumps to the slice pins     2.0%     top sign-off
+Block, slice plus top            3%       own check on both sign-off reports
+VDDPLL                           2%       top sign-off
+================================ ======== =======================================
+
+The sign-off assumes 4 mW for each table SRAM, 2 mW for each slice SRAM,
+1.5 mW for each crossing SRAM and 2.1 mW for the PLL, added to the cells'
+power on the sustained workload.
+
+7. Keep-outs and the PLL halo
+=============================
+
+Signals inside the block route on M1 to M7, and M8 and M9 carry only its
+supply mesh under the bumps. The LEF gives the block's own shapes on M1 to
+M9 as obstructions, so chip signals are not planned to cross it.
+
+The PLL is a 30 x 30 um block at the north end of the spine with a 10 um
+halo. No signal crosses the PLL or its halo on M1 to M7 but the PLL's own
+nets, which reach its south pins through a corridor on M4 and M5. Over the
+PLL the VDD mesh gives way to a VDDPLL and VSS grid on M8 and M9, so the
+chip grid must not join VDD to the straps there.
+
+8. Test
 =======
 
-Scan uses 20 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 15 run
-through the slices, four per slice, and chains 16 to 19 through the spine's
-core, NoC, APB and reference domains, each on its own clock. In shift mode
-(``test_mode`` and ``scan_en`` high) every clock runs at 100 MHz, the core
-clock from ``ref_clk``. The flip-flops of ASAP7's scan library have an
-inverting output only, so each chain inverts at every flip-flop, and a
-pattern tool must account for the parity of each chain's length.
+Scan uses 20 mux-D chains from ``scan_in[i]`` to ``scan_out[i]``. In
+shift every clock runs at 100 MHz and the core clock comes from
+``ref_clk``. The kit's scan flip-flops have an inverting output only, so a
+chain inverts once per flip-flop, and the chains hold no other inverter. A
+chain of odd length therefore returns its input inverted. The chains of
+top-12 and slice-11 are listed below, as traced in the final netlists. The
+scan check of ``make checks`` shifts a pattern through each of them and
+sees the same lengths and inversions.
 
-6. Known limits
-===============
+======== ============================================ ========== =========== ==========
+Chains   Through                                      Clock      Flip-flops  Output
+======== ============================================ ========== =========== ==========
+0 to 3   ``u_slice_nw``, its chains 0 to 3            core_clk   1,954 each  true
+4 to 7   ``u_slice_sw``, its chains 0 to 3            core_clk   1,954 each  true
+8 to 11  ``u_slice_ne``, its chains 0 to 3            core_clk   1,954 each  true
+12 to 15 ``u_slice_se``, its chains 0 to 3            core_clk   1,954 each  true
+16       spine, core domain                           core_clk   16,480      true
+17       spine, NoC domain                            noc_clk    1,242       true
+18       spine, APB domain                            apb_pclk   92          true
+19       spine, reference domain                      ref_clk    27          inverted
+======== ============================================ ========== =========== ==========
 
-The points below differ from the plan and matter for assembly.
+Chain 16 is more than eight times longer than a slice chain and sets the
+shift time, about 165 us at 100 MHz.
 
-- The block is larger than planned, because the spine's logic is about five
-  times its estimate. The die and spine sizes are given by the top floorplan
-  of the run named in the README.
-- With one FMA unit per slice, the cluster completes 2 integral-roots per core
-  cycle (1.6 billion per second), half the plan's figure.
-- The top has no clock tree yet, so no top figure here rests on routed
-  parasitics. The north pins all lie west of the PLL halo, in the order
-  scan chains 0 to 19, APB, then ``ref_clk``, ``core_rst_n``,
-  ``pll_bypass``, ``test_mode`` and ``scan_en``.
+9. What the views rest on
+=========================
+
+The views carry the following assumptions, and figures from them are
+estimates where noted.
+
+* The SRAMs (``fakeram7_256x256``, ``fakeregfile_64x64``,
+  ``fakeram_256x64``, ``fakeregfile_128x64``) are the kit's generated
+  macros. Their Liberty is typical only and serves every corner, with a
+  derate of 10% instead of 5% on their arcs. The kit has no layout for
+  them, so they are empty cells in both GDS files.
+* The PLL's LEF and Liberty are written from given figures: a 30 x 30 um
+  block, ``enable`` and ``mult`` sampled on ``ref_clk`` with 150 ps setup
+  and 100 ps hold, 0.6 fF on each input and 1.0 fF on ``ref_clk``. These
+  are estimates, and ``eri_pll.sv`` is a behavioural model. The PLL is an
+  empty cell in the GDS.
+* The kit has one set of OpenRCX extraction rules for every corner. The
+  SPEF of each corner is extracted from it in a session of its own, so the
+  three files of a level hold the same parasitics, and only the Liberty
+  tells the corners apart.
+* The cluster's LEF, Liberty and SPEF come from top-12, which was placed
+  and routed on an abstract of slice-11 written before its routing, and
+  whose netlist predates the two RTL changes made after RTL freeze (ERI
+  cluster specification, section 7). Its timing at the NoC ports and its
+  routing are those listed in section 10.
+* The slice views come from the routed slice-11. Each corner's Liberty was
+  written in its own session.
+
+10. Known misses
+================
+
+The cluster misses the limits below. The slice (slice-11) misses none.
+
+======================================= ================ ================================================ ===========================
+Figure                                  Limit            Measured                                         Run
+======================================= ================ ================================================ ===========================
+Detailed-route violations               0                12,195 after three passes, 10,356 of them over   top-12
+                                                         the register file (x 160 to 260, y 60 to 100 um)
+Shorts in the GDS                       0                370                                              top-12 sign-off
+Global-route overflow                   0                1,070, on M6 and M7 over the slices              top-12
+Setup at SS                             0                -37.9 ps, 10 endpoints from ``noc_in_valid``     top-12 sign-off
+Hold at FF and TT                       0                -20.9 ps and -11.4 ps, 29 endpoints at scan      top-12 sign-off
+                                                         inputs of the register file
+Flat setup at SS, func and bypass       0                -38.0 ps, 10 endpoints                           own check, top-12, slice-11
+Flat hold at SS and FF, func and bypass 0                -42.1 ps (197 endpoints) and -27.7 ps (451)      own check, top-12, slice-11
+Data pin slew at SS                     320 ps           444.8 ps, 79 pins                                top-12 sign-off
+Clock pin slew at TT                    60 ps            158.3 ps, 35 of 17,841 pins                      top-12 sign-off
+Core clock skew, flat                   100 ps           148.4 ps SS, 123.7 ps TT, 111.5 ps FF            own check, top-12, slice-11
+Static IR drop, top                     2.0%             3.48% VDD, 4.00% VSS                             top-12 sign-off
+Static IR drop, slice plus top          3%               4.1% VDD, 4.8% VSS (VDDPLL 0.3%)                 own check, top-12, slice-11
+Netlist against RTL                     equal            outbound crossing pointers in their old form     top-12 sign-off
+Slice abstract                          routed slice     placed and routed on the pre-route abstract      top-12 sign-off
+======================================= ================ ================================================ ===========================
+
+Two figures differ from the plan without missing a limit. The outline is
+409.4 x 336.7 um (top-12) against about 330 x 285 um, and with one FMA unit
+per slice the block completes 1.6 billion integral-roots per second, half
+the planned 3.2 billion.
+
+Most router violations and data pin slew misses, and every hold endpoint,
+lie in the root-weight unit's register file, whose cells fill 69% of the
+rows there.
+The setup miss is the inbound beat register's load enable, which the RTL
+no longer has (it loads in every ``noc_clk`` cycle), but no routed layout
+carries that change yet. Run top-13 rebuilt the top on the current RTL with
+the register file spread by a partial blockage and reached global routing
+only, with an overflow of 1,159. The skew comes from a trunk balanced to a
+slice abstract that gave the slice's tree as 298 ps against its routed
+224 to 261 ps. The IR drop is worst at the outbound crossing SRAMs at the
+south end, the farthest point from the bump rows, and the denser grid over
+them now in the flow gave 2.81% and 3.09% on a copy of top-12's database,
+still above 2.0%.

@@ -19,12 +19,15 @@ CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "bypass", "shift")
 TIMEOUT = 1800
 
+# core clock period in ps and test_mode by mode, the same at both levels
+MODE_FACTS = {"func": ("1250", "0"), "bypass": ("10000", "0"), "shift": ("10000", "1")}
+
 # Warnings that a good hand-off gives, with the reason each is accepted.
 # Every other warning that names no kit file is a miss.
 EXPECTED = [
     (re.compile(r"Warning 198: .* module (FILLER|FILLERxp5|TAPCELL|DECAP)\w* not found"),
      "physical-only cells have no Liberty and link as black boxes"),
-    (re.compile(r"Warning 1554: .*eri_cluster\.sdc line \d+, 'u_pll/lock' is not a valid start point"),
+    (re.compile(r"Warning 1554: .*eri_cluster_\w+\.sdc line \d+, 'u_pll/lock' is not a valid start point"),
      "the SDC starts the lock synchronisers' paths at the PLL pin"),
 ]
 ERROR = re.compile(r"^\s*(\[?ERROR|Error|error:|.*: error:|ERROR:|Traceback)", re.M)
@@ -35,8 +38,8 @@ def items(handoff, libs):
     """Every file of the hand-off folder with the session that reads it."""
     jobs = []
 
-    def add(path, what, command, env=None):
-        jobs.append({"path": path, "what": what, "command": command, "env": env or {}})
+    def add(path, what, command, env=None, mode=None):
+        jobs.append({"path": path, "what": what, "command": command, "env": env or {}, "mode": mode})
 
     def tcl(tool, kind, cell, path, **extra):
         command = (["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1"] if tool == "openroad"
@@ -65,14 +68,14 @@ def items(handoff, libs):
                          os.path.join(handoff, "eri_slice", f"eri_slice_{corner}.lib")]
             return " ".join(libs[corner] + extra)
 
-        spef = os.path.join(folder, f"{level}.spef")
         for corner in CORNERS:
+            spef = os.path.join(folder, f"{level}_{corner}.spef")
             add(spef, f"netlist and SPEF {corner.upper()}, OpenSTA",
                 *tcl("sta", "netlist", level, netlist, READ_LIBS=corner_libs(corner), READ_SPEF=spef))
-        sdc = os.path.join(folder, f"{level}.sdc")
         for mode in MODES:
+            sdc = os.path.join(folder, f"{level}_{mode}.sdc")
             add(sdc, f"netlist and SDC {mode}, OpenSTA",
-                *tcl("sta", "netlist", level, netlist, READ_LIBS=corner_libs("ss"), READ_SDC=sdc, SDC_MODE=mode))
+                *tcl("sta", "netlist", level, netlist, READ_LIBS=corner_libs("ss"), READ_SDC=sdc), mode=mode)
 
     folder = os.path.join(handoff, "eri_pll")
     lef = os.path.join(folder, "eri_pll.lef")
@@ -116,6 +119,14 @@ def judge(job, log, kit):
         return False, f"{loaded.group(1)} loaded drivers without parasitics"
     if job["command"][0] != "iverilog" and "handoff_read: done" not in text:
         return False, f"the session stopped before its end, see {log}"
+    if job["mode"]:
+        found = re.search(r"handoff_read: core_clk period (\S+) ps, test_mode (\S+)", text)
+        if not found:
+            return False, "no core clock period or test_mode read"
+        if found.groups() != MODE_FACTS[job["mode"]]:
+            period, test_mode = MODE_FACTS[job["mode"]]
+            return False, (f"not {job['mode']}: core_clk {found.group(1)} ps and test_mode {found.group(2)}, "
+                           f"expected {period} ps and {test_mode}")
     facts = [line.split("handoff_read: ", 1)[1] for line in text.splitlines() if line.startswith("handoff_read: ")
              and not line.endswith(": done") and "unannotated with loads" not in line]
     if job["command"][0] == "iverilog":
@@ -177,7 +188,7 @@ def main():
         report.say()
         for job, (ok, detail) in zip(jobs, results):
             name = os.path.relpath(job["path"], root)
-            line = f"{name:<32} {job['what']:<32} {detail}"
+            line = f"{name:<36} {job['what']:<32} {detail}"
             report.judged += 1
             if ok:
                 report.say(f"pass  {line}")

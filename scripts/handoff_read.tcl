@@ -78,18 +78,29 @@ switch $kind {
       }
     }
 
-    # The mode comes from SDC_MODE in the environment.
+    # Each mode has a file of its own, read without SDC_MODE.
     if {[info exists ::env(READ_SDC)]} {
       read_sdc $::env(READ_SDC)
       set clocks [all_clocks]
       if {[llength $clocks] == 0} {
-        error "$::env(READ_SDC) defines no clock in mode $::env(SDC_MODE)"
+        error "$::env(READ_SDC) defines no clock"
       }
       set names {}
       foreach clock $clocks {
         lappend names [get_full_name $clock]
       }
-      puts "handoff_read: mode $::env(SDC_MODE), clocks [lsort $names]"
+      puts "handoff_read: clocks [lsort $names]"
+
+      # core clock period and test_mode, which tell the modes apart. A
+      # generated clock has no period until its waveform is updated.
+      sta::update_generated_clks
+      set core [get_clocks -quiet core_clk]
+      if {$core eq ""} {
+        error "$::env(READ_SDC) defines no core_clk"
+      }
+      set test_mode [sta::pin_case_logic_value [sta::get_port_pin [get_ports test_mode]]]
+      puts [format "handoff_read: core_clk period %g ps, test_mode %s" \
+        [sta::time_sta_ui [$core period]] $test_mode]
     }
   }
 
