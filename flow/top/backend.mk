@@ -20,7 +20,7 @@ $(TOP_BUILD)/%: export CTS_PAD_BUFFER   := BUFx4_ASAP7_75t_L
 
 # routing
 $(TOP_BUILD)/%: export GROUTE_ITERATIONS := 15
-$(TOP_BUILD)/%: export DROUTE_ITERATIONS := 2
+$(TOP_BUILD)/%: export DROUTE_ITERATIONS := 4
 
 # final
 $(TOP_BUILD)/%: export FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
@@ -29,8 +29,8 @@ $(TOP_BUILD)/%: export RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # The detailed router alone runs on fourteen threads. Its first pass took
 # 52 minutes on eight with a peak of 24 GB, and the second needs 30 GB, so
-# nothing else may route beside it. It stops after three passes
-# (-droute_end_iter counts from 0).
+# nothing else may route beside it. It stops after five passes
+# (-droute_end_iter counts from 0), and the ECO's router goes on from there.
 OPENROAD_ROUTE := openroad -exit -no_init -no_splash -threads 14
 
 # -----------------------------------------------------------------------------
@@ -72,7 +72,7 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.stamp
 
 TOP_FINAL := $(foreach f,odb def v spef,$(TOP_BUILD)/7_final.$(f))
 
-$(TOP_BUILD)/7_final.stamp: $(TOP_BUILD)/6_route.odb flow/top/final.tcl $(TOP_SDC) $(TOP_BACKEND) FORCE
+$(TOP_BUILD)/7_final.stamp: $(TOP_BUILD)/6_eco.odb flow/top/final.tcl $(TOP_SDC) $(TOP_BACKEND) FORCE
 	@$(call update_stamp,$(FILL_CELLS))
 
 $(TOP_FINAL) &: $(TOP_BUILD)/7_final.stamp
@@ -98,3 +98,5 @@ top-groute: $(TOP_BUILD)/6_1_groute.odb
 top-route:  $(TOP_BUILD)/6_route.odb
 top-final:  $(TOP_FINAL)
 top-gds:    $(TOP_BUILD)/7_final.gds
+
+include flow/top/eco.mk

@@ -15,7 +15,7 @@ foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_FAST_LIBS)] {
   read_liberty -corner fast $lib
 }
 
-read_db $::env(BUILD_DIR)/6_route.odb
+read_db $::env(BUILD_DIR)/6_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(RC_SCRIPT)

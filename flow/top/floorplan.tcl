@@ -118,29 +118,11 @@ place_macro -macro_name u_slice_nw -location [list 0 $north_y] -orientation MY
 place_macro -macro_name u_slice_se -location [list $spine_east 0] -orientation R0
 place_macro -macro_name u_slice_ne -location [list $spine_east $north_y] -orientation R0
 
-# The slice's abstract carries only the shapes it has at placement, and the
-# slice routes on M1 to M5 later. The top keeps off those layers over every
-# slice, but for a 0.6 um strip of M4 along the spine-facing edge, where the
-# slice pins are reached.
-set tech [ord::get_db_tech]
-set pin_strip 0.6
-foreach name {u_slice_sw u_slice_nw u_slice_se u_slice_ne} {
-  set box [[$block findInst $name] getBBox]
-  set x0 [$box xMin]
-  set x1 [$box xMax]
-  foreach layer_name {M1 M2 M3 M4 M5} {
-    set lx0 $x0
-    set lx1 $x1
-    if {$layer_name eq "M4"} {
-      if {$x0 == 0} {
-        set lx1 [expr {$x1 - [um $pin_strip]}]
-      } else {
-        set lx0 [expr {$x0 + [um $pin_strip]}]
-      }
-    }
-    odb::dbObstruction_create $block [$tech findLayer $layer_name] $lx0 [$box yMin] $lx1 [$box yMax]
-  }
-}
+# The top lays no obstruction of its own over the slices. The routed
+# slice's abstract already covers its shapes on M1 to M5, and with a top
+# obstruction on any of those layers as well, the global router gave vertical
+# edges no capacity in the rows of the slice's M6 supply straps (top-13:
+# 1,072 of 1,159 overflows; with M4 and M5 alone still 47; without, none).
 
 # The channel between the north and south slices had rows, which the placer
 # filled with logic far from the spine (1,045 cells at the first top
@@ -204,6 +186,7 @@ set corridor_x0 [expr {$pin_x0 - 1.0}]
 set corridor_x1 [expr {$pin_x1 + 1.0}]
 set corridor_y1 [expr {$pll_y0 + 1.0}]
 
+set tech [ord::get_db_tech]
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
   set layer [$tech findLayer $layer_name]
   if {$layer_name in {M4 M5}} {

@@ -59,15 +59,20 @@ if {$step eq "global"} {
   set_global_routing_layer_adjustment M6-M7 0.0
   set_routing_layers -signal $signal_layers -clock $clock_layers
 
+  file delete -force $reports/groute_congestion.rpt
   global_route -allow_congestion -verbose \
     -congestion_iterations $::env(GROUTE_ITERATIONS) \
     -congestion_report_file $reports/groute_congestion.rpt
 
   # Overflow from the router's report, in total and by 20 um window, for
   # the floorplan. The router's own table by layer is in the log.
-  set handle [open $reports/groute_congestion.rpt]
-  set text [read $handle]
-  close $handle
+  # The router writes its report only where congestion is left.
+  set text ""
+  if {[file exists $reports/groute_congestion.rpt]} {
+    set handle [open $reports/groute_congestion.rpt]
+    set text [read $handle]
+    close $handle
+  }
   set overflow 0
   set windows [dict create]
   foreach {all count x0 y0 x1 y1} [regexp -all -inline \
@@ -105,6 +110,7 @@ if {$step eq "global"} {
   # The incremental router took over 20 minutes on the repaired top, where
   # a whole new global route takes three, so the top is routed again.
   detailed_placement
+  file delete -force $reports/groute_repair_congestion.rpt
   global_route -allow_congestion \
     -congestion_iterations $::env(GROUTE_ITERATIONS) \
     -congestion_report_file $reports/groute_repair_congestion.rpt
@@ -120,6 +126,7 @@ if {$step eq "global"} {
   }
   estimate_parasitics -global_routing
   lappend figures "" "[stage_figures 6_1_repaired]  overflow $overflow"
+
 
   # ---------------------------------------------------------------------------
   # Antennas
