@@ -132,6 +132,32 @@ check-ir:
 	  --out $(CHECKS_BUILD)/ir_drop_split
 
 # -----------------------------------------------------------------------------
+# Timing reports
+# -----------------------------------------------------------------------------
+
+.PHONY: flat-timing port-budgets
+
+# Flat timing at SS, TT and FF, with the worst slacks by path group and by
+# where paths start and end. The slacks are listed, not judged, so a
+# violation fails check-flat-timing and not this report. A missing section
+# still fails it.
+FLAT_REPORT := $(CHECKS_BUILD)/flat_timing/three_corners
+
+flat-timing: $(CHECK_PLACED_VIEWS)
+	$(CHECK_PYTHON) scripts/check_flat_timing.py --top-netlist $(CHECK_TOP_NETLIST) \
+	  --slice-netlist $(CHECK_SLICE_NETLIST) --top-spef $(CHECK_TOP_SPEF) --slice-spef $(CHECK_SLICE_SPEF) \
+	  --sdc $(TOP_SDC) --corners "slow typical fast" --report-only --clocks $(FLAT_CLOCKS) --jobs $(FLAT_JOBS) \
+	  --out $(FLAT_REPORT)
+	@cat $(FLAT_REPORT)/summary.txt
+
+# Input and output delays that the flat timing gives at each slice pin, by
+# port group, mode and corner, with proposed budgets for the slice's SDC.
+port-budgets: $(CHECK_PLACED_VIEWS)
+	$(CHECK_PYTHON) scripts/port_budgets.py --top-netlist $(CHECK_TOP_NETLIST) \
+	  --slice-netlist $(CHECK_SLICE_NETLIST) --top-spef $(CHECK_TOP_SPEF) --slice-spef $(CHECK_SLICE_SPEF) \
+	  --sdc $(TOP_SDC) --jobs $(FLAT_JOBS) --out $(CHECKS_BUILD)/port_budgets
+
+# -----------------------------------------------------------------------------
 # Simulations
 # -----------------------------------------------------------------------------
 
@@ -198,6 +224,23 @@ check-flat-timing-bad: $(CHECK_PLACED_VIEWS)
 	  --slice-netlist $(CHECK_SLICE_NETLIST) --top-spef $(CHECK_TOP_SPEF) --slice-spef $(CHECK_SLICE_SPEF) \
 	  --sdc $(BAD)/eri_cluster_fast.sdc --modes func --clocks $(FLAT_CLOCKS) --jobs $(FLAT_JOBS) \
 	  --out $(BAD)/flat_timing,FAIL  setup violations func slow,$(BAD)/flat_timing/report.txt)
+
+.PHONY: flat-timing-bad port-budgets-bad
+
+# the slice SPEF missing at every corner
+flat-timing-bad: $(CHECK_PLACED_VIEWS)
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_flat_timing.py --top-netlist $(CHECK_TOP_NETLIST) \
+	  --slice-netlist $(CHECK_SLICE_NETLIST) --top-spef $(CHECK_TOP_SPEF) --slice-spef $(BAD)/eri_slice_{corner}_missing.spef \
+	  --sdc $(TOP_SDC) --corners "slow typical fast" --report-only --out $(BAD)/flat_timing_report,FAIL  cannot run: slice SPEF slow,$(BAD)/flat_timing_report/report.txt)
+
+# a top netlist with the four slice instances taken out
+port-budgets-bad: $(CHECK_PLACED_VIEWS)
+	mkdir -p $(BAD)
+	sed '/^ *eri_slice u_slice_/,/);$$/d' $(CHECK_TOP_NETLIST) > $(BAD)/eri_cluster_no_slices.v
+	! grep -q '^ *eri_slice ' $(BAD)/eri_cluster_no_slices.v
+	$(call expect_failure,$(CHECK_PYTHON) scripts/port_budgets.py --top-netlist $(BAD)/eri_cluster_no_slices.v \
+	  --slice-netlist $(CHECK_SLICE_NETLIST) --top-spef $(CHECK_TOP_SPEF) --slice-spef $(CHECK_SLICE_SPEF) \
+	  --sdc $(TOP_SDC) --out $(BAD)/port_budgets,instantiates eri_slice as nothing,$(BAD)/port_budgets/report.txt)
 
 check-clock-tree-bad: $(CHECK_PLACED_VIEWS)
 	PYTHONPATH=scripts $(BAD_INPUTS) clock $(CHECK_TOP_NETLIST) --out $(BAD)/eri_cluster_clock.v
