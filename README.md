@@ -30,11 +30,14 @@ qualified by its valid flag, so the port's input delay no longer drives 257
 load enables (specification, section 7). Bench, coverage and mutants
 pass on it.
 
-Run top-13 rebuilt the top on the current RTL and the routed slice's views
-as far as global routing (runs/top_thirteen_groute.rst), with the register
-file spread by a partial blockage and the trunk balanced at the middle of
-each branch's arrivals. It is not detailed-routed or signed off, so every
-top figure in the table below is still top-12's.
+Run top-14 rebuilt the top on the current RTL and the routed slice's views
+(runs/top_fourteen.rst, flow of commit be4d929). Its global route has no
+overflow: the zero-capacity rows over the slices came from the top's own
+obstructions over the slice's layers, which are gone. Its detailed route
+was stopped after two passes at 16,735 violations, following top-12's
+course, so the register file spreading of top-13 did not give the router
+room there. It is not signed off, so every other top figure in the table
+below is still top-12's.
 
 Closed: specification, interface and review table; bit-exact reference
 model; full RTL of both levels; testbench (12 runs) with the throughput goal
@@ -49,15 +52,20 @@ hand-off folder (`make handoff`).
 
 Open (each with its figure and cause in `signoff/pending`):
 
-- Top routing: three detailed-route passes left 12,195 violations, 85% of
-  them over the root-weight unit's register file (x 160 to 260 um, y 60 to
-  100 um), whose read multiplexers fill 69% of the rows there.
+- Top routing: three detailed-route passes left 12,195 violations in
+  top-12, 85% of them over the root-weight unit's register file (x 160 to
+  260 um, y 60 to 100 um), whose read multiplexers fill 69% of the rows
+  there. Spreading the file at placement (top-14) left 16,735 after two
+  passes.
 - Top timing: setup -37.9 ps at SS (10 endpoints, the NoC inbound data
   registers) and hold -20.9 ps at FF (29 endpoints, scan inputs in the
   register file) at sign-off, with 79 data pins and 35 clock pins over
   their slew limits.
 - Core clock skew: 148.4 ps flat at SS against 100 ps. The slices arrive
   at 445 to 519 ps and the spine at 501 to 593 ps, the register file last.
+  Each of the file's 63 word gates drives 32 flops that the placer spreads
+  over the whole file, and in top-14's global route one stage of such a
+  subtree took 120 ps at FF, which left hold at -53.3 ps after repair.
 - Top power grid: static drop 3.48% on VDD and 4.00% on VSS against
   2.0%, worst at the outbound crossing SRAMs at the south end.
 - Top abstract: top-12 was placed and routed on an abstract of the slice
@@ -81,8 +89,8 @@ Open (each with its figure and cause in `signoff/pending`):
 | Slice clock tree | 300 ps planned | 224 to 261 ps SS, skew 37 ps | slice-11 |
 | Top sign-off | SIGNOFF PASS | FAIL, 18 groups pass | top-12 |
 | Top setup / hold at sign-off | 0 / 0 | -37.9 ps SS / -20.9 ps FF | top-12 sign-off |
-| Top global-route overflow | 0 | 1,070, on M6 and M7 over the slices' M6 strap pins | top-12 |
-| Top router violations | 0 | 12,195 after three passes | top-12 |
+| Top global-route overflow | 0 | 0 at the first route and after repair | top-14 |
+| Top router violations | 0 | 12,195 after three passes (top-12); 16,735 after two, stopped (top-14) | top-12, top-14 |
 | Top IR drop | 2.0% | 3.48% VDD, 4.00% VSS | top-12 sign-off |
 | IR drop, slice plus top | 3% | 4.1% VDD, 4.8% VSS, 0.3% VDDPLL | own check, top-12 and slice-11 |
 | Core insertion delay from the PLL | at most 595 ps | 593.1 ps SS, 470.0 ps TT, 400.0 ps FF, flat | own check, top-12 and slice-11 |
