@@ -122,78 +122,120 @@ global_placement -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # -----------------------------------------------------------------------------
-# Register file spreading
+# Register file array
 # -----------------------------------------------------------------------------
 
-# The root-weight unit's register file (63 words of 32 flops and three
-# 63-way read selects) came out of placement at the common density, and the
-# detailed router left 10,000 violations on M2 to M5 over it (run top-12).
-# A partial blockage over the file and its read logic caps the density
-# there, and an incremental placement spreads them. The read logic is the
-# fan-in of the file_value registers back to the next register.
-set file_cells {}
-set cone_nets {}
+# The root-weight unit's register file is 63 words of 32 flops, each word
+# behind its own clock gate, read by three 63-way selects. Left to the
+# placer, the flops gather by bit beside the selects, so every gate's 32
+# flops spread over the whole file, and one stage of a word's clock subtree
+# took 120 ps at FF on the global route (top-14). The flops are placed as
+# an array instead: one word a row, one bit a column, each gate at the
+# middle of its row, centred where the placer put the file. The selects
+# and the rest of the spine are then placed around them.
+set words [dict create]
+set gates [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match u_dispatch.u_engine.register* $name]} {
-    lappend file_cells $inst
-  } elseif {[string match u_dispatch.u_engine.file_value* $name]} {
-    lappend cone_nets [[$inst findITerm D] getNet]
+  if {[regexp {^u_dispatch\.u_engine\.register\\?\[(\d+)\\?\]\.value\\?\[(\d+)\\?\]} $name all word bit]} {
+    dict set words $word $bit $inst
+  } elseif {[regexp {^u_dispatch\.u_engine\.register\\?\[(\d+)\\?\]\.[a-z]+\.u_gate\.} $name all word]
+            && [string match ICG* [[$inst getMaster] getName]]} {
+    dict set gates $word $inst
+  }
+}
+if {[dict size $words] != 63 || [dict size $gates] != 63} {
+  error "register file query found [dict size $words] words and [dict size $gates] gates, not 63"
+}
+
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+dict for {word bits} $words {
+  dict for {bit inst} $bits {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+}
+set centre_x [expr {$sum_x / $count}]
+set centre_y [expr {$sum_y / $count}]
+
+# Columns 2.16 um apart and words three rows apart leave about four fifths
+# of the array's rows to the selects.
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [$row_height dy]
+set column_pitch [expr {round(2.16 * $dbu)}]
+set word_pitch [expr {3 * $row_height}]
+set array_width [expr {33 * $column_pitch}]
+set array_height [expr {63 * $word_pitch}]
+set array_x0 [expr {round($centre_x - $array_width / 2.0)}]
+set array_y0 [expr {round($centre_y - $array_height / 2.0)}]
+
+# The array must lie on rows, clear of macros and hard blockages.
+set keep_out {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend keep_out [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend keep_out [$blockage getBBox]
+  }
+}
+foreach box $keep_out {
+  if {[$box xMin] < $array_x0 + $array_width && [$box xMax] > $array_x0
+      && [$box yMin] < $array_y0 + $array_height && [$box yMax] > $array_y0} {
+    error "register file array overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   }
 }
 
-set visited [dict create]
-while {[llength $cone_nets] > 0} {
-  set net [lindex $cone_nets end]
-  set cone_nets [lrange $cone_nets 0 end-1]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set driver [$iterm getInst]
-    set master [$driver getMaster]
-    if {[dict exists $visited $driver] || [$master isBlock] || [$master isSequential]
-        || [$driver getFirstOutput] eq "NULL" || [$driver findITerm CLK] ne "NULL"} {
-      continue
-    }
-    dict set visited $driver 1
-    lappend file_cells $driver
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend cone_nets [$input getNet]
-      }
+proc row_at {y} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      return $row
     }
   }
+  error "no row at $y"
 }
 
-set die [$block getDieArea]
-set x0 [$die xMax]
-set y0 [$die yMax]
-set x1 0
-set y1 0
-set file_area 0.0
-foreach inst $file_cells {
-  set box [$inst getBBox]
-  set x0 [expr {min($x0, [$box xMin])}]
-  set y0 [expr {min($y0, [$box yMin])}]
-  set x1 [expr {max($x1, [$box xMax])}]
-  set y1 [expr {max($y1, [$box yMax])}]
-  set file_area [expr {$file_area + [$box getDX] * double([$box getDY]) / ($dbu * $dbu)}]
+proc place_on_row {inst x y} {
+  set row [row_at $y]
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus FIRM
 }
-if {[llength $file_cells] < 2000} {
-  error "register file query found only [llength $file_cells] cells"
+
+set row_base [[[row_at $array_y0] getBBox] yMin]
+for {set word 1} {$word < 64} {incr word} {
+  set y [expr {$row_base + ($word - 1) * $word_pitch}]
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set column [expr {$bit < 16 ? $bit : $bit + 1}]
+    place_on_row [dict get $words $word $bit] [expr {$array_x0 + $column * $column_pitch}] $y
+  }
+  place_on_row [dict get $gates $word] [expr {$array_x0 + 16 * $column_pitch}] $y
 }
-set file_blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-$file_blockage setMaxDensity $::env(REGISTER_FILE_DENSITY)
-puts [format "register file: %d cells, %.1f um2, blockage %.1f %.1f %.1f %.1f at %s%%" \
-  [llength $file_cells] $file_area [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
-  [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] $::env(REGISTER_FILE_DENSITY)]
+puts [format "register file array: 63 x 32 flops at %.1f %.1f, %.1f x %.1f um" \
+  [expr {$array_x0 / double($dbu)}] [expr {$row_base / double($dbu)}] \
+  [expr {$array_width / double($dbu)}] [expr {$array_height / double($dbu)}]]
 
 global_placement -incremental -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
-# The legaliser reads a partial blockage as a hard one, so it goes now.
-odb::dbBlockage_destroy $file_blockage
+# Some array sites hold taps, so the array is left to the legaliser, which
+# moves its cells by a site or two.
+dict for {word bits} $words {
+  dict for {bit inst} $bits {
+    $inst setPlacementStatus PLACED
+  }
+  [dict get $gates $word] setPlacementStatus PLACED
+}
 
 # -----------------------------------------------------------------------------
 # Scan chains

@@ -63,7 +63,6 @@ $(TOP_BUILD)/%: export SDC_MODE         := func
 $(TOP_BUILD)/%: export OUTBOUND_PATTERN := *u_noc_out*
 $(TOP_BUILD)/%: export MAX_ROUTING_LAYER := M7
 $(TOP_BUILD)/%: export PLACE_DENSITY    := 0.65
-$(TOP_BUILD)/%: export REGISTER_FILE_DENSITY := 50
 $(TOP_BUILD)/%: export PORT_BUFFER      := BUFx4_ASAP7_75t_L
 
 top_openroad = mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports; \
@@ -99,7 +98,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SCRI
 # stitched by location after it.
 $(TOP_BUILD)/4_1_global.stamp: $(TOP_BUILD)/3_pdn.odb flow/top/global_place.tcl flow/top/scan.tcl \
                                flow/common/scan.tcl $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SCRIPTS) FORCE
-	@$(call update_stamp,$(PLACE_DENSITY) $(REGISTER_FILE_DENSITY) $(SCAN_MUX) $(SCAN_INVERTER))
+	@$(call update_stamp,$(PLACE_DENSITY) $(SCAN_MUX) $(SCAN_INVERTER))
 
 $(TOP_BUILD)/4_1_global.odb: $(TOP_BUILD)/4_1_global.stamp
 	$(call top_openroad,flow/top/global_place.tcl,4_1_global)
