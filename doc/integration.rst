@@ -296,7 +296,8 @@ Figure                                  Limit            Measured               
 Detailed-route violations               0                12,195 after three passes, 10,356 of them over   top-12
                                                          the register file (x 160 to 260, y 60 to 100 um)
 Shorts in the GDS                       0                370                                              top-12 sign-off
-Global-route overflow                   0                1,070, on M6 and M7 over the slices              top-12
+Global-route overflow                   0                none since the top lays no obstruction over      top-14
+                                                         the slices (1,070 in top-12)
 Setup at SS                             0                -37.9 ps, 10 endpoints from ``noc_in_valid``     top-12 sign-off
 Hold at FF and TT                       0                -20.9 ps and -11.4 ps, 29 endpoints at scan      top-12 sign-off
                                                          inputs of the register file
@@ -321,9 +322,11 @@ lie in the root-weight unit's register file, whose cells fill 69% of the
 rows there.
 The setup miss is the inbound beat register's load enable, which the RTL
 no longer has (it loads in every ``noc_clk`` cycle), but no routed layout
-carries that change yet. Run top-13 rebuilt the top on the current RTL with
-the register file spread by a partial blockage and reached global routing
-only, with an overflow of 1,159. The skew comes from a trunk balanced to a
+carries that change yet. Run top-14 rebuilt the top on the current RTL
+with no global-route overflow, and its detailed route was stopped after two
+passes at 16,735 violations. The register file's flops are now placed as an
+array, one word a row, which took hold after global-route repair from -53.3
+to -20.2 ps in a trial that was not detail-routed. The skew comes from a trunk balanced to a
 slice abstract that gave the slice's tree as 298 ps against its routed
 224 to 261 ps. The IR drop is worst at the outbound crossing SRAMs at the
 south end, the farthest point from the bump rows, and the denser grid over

@@ -25,3 +25,4 @@ slice-11,eri_slice,7_final,50126,138.3 x 161.2,55.6,13.4,0.0,10.4,0,0,repair at 
 top-12,eri_cluster,7_final,178151,409.4 x 336.7,,-36.7,-126.1,-20.9,1070,12195,three detailed-route passes; placed and routed on slice-11 abstracts from before its routing; GDS with slice-11; sign-off: 18 groups pass; flat insertion 593.1 ps at SS (passes); skew 148.4 ps; IR 3.48/4.00%
 top-13,eri_cluster,6_1_groute,89123,409.4 x 336.7,,3.5,0.0,-35.8,1159,not routed,rebuilt on the routed slice views with the beat register change; register file spread by a partial blockage at 50%; trunk balanced at mid arrivals (target 470.6 ps); stopped at global route
 top-14,eri_cluster,6_route,89081,409.4 x 336.7,,2.0,0.0,-53.3,0,16735,no top obstruction over the slices: overflow 0 (first route and after repair); timing figures at global route after repair; detailed route stopped after two passes (50406; 16735); register file word-gate subtrees 120 ps a stage at FF
+top-14a,eri_cluster,6_1_groute,89541,409.4 x 336.7,,-7.3,-42.7,-20.2,0,not routed,trial from top-14 grid: register file flops placed as an array (one word a row); first route hold -21.8 ps (top-14 -79.8); worst hold after repair at a crossing SRAM read address

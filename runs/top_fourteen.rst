@@ -115,3 +115,43 @@ router writes it only at its end. With the register file spread by a
 partial blockage at 50%, as in top-13, the count after each pass stayed
 within 20% of top-12's, so the spreading did not give the router its room.
 Neither the ECO stage, the final stage nor sign-off ran on this run.
+
+5. Register file array, judged at global route
+==============================================
+
+Since the hold misses and the skew come from the word gates' subtrees, the
+file's flops were then placed as an array by script: one word a row, three
+rows apart, and one bit a column, 2.16 um apart, with each word's clock gate
+at the middle of its row. The array (71.3 x 51.0 um) is centred on the
+flops' centroid after the first placement, found by name, and the selects
+and the rest of the spine are placed around it by an incremental placement.
+This replaces the partial blockage. The trial ran from this run's grid
+database through placement, clock tree and global route with the flow
+otherwise unchanged, and it was not detail-routed.
+
+=============================  ==================  ==================
+Figure                         top-14              array trial
+=============================  ==================  ==================
+Setup / hold after placement   -132.8 / -22.6 ps   -170.7 / -25.6 ps
+core_clk registers, SS (CTS)   432.3 to 498.3 ps   427.5 to 501.9 ps
+Overflow, first route          0                   0
+Setup / hold, first route      -54.7 / -79.8 ps    -59.4 / -21.8 ps
+Hold endpoints at repair       1,310               1,315
+Setup / hold after repair      +2.0 / -53.3 ps     -7.3 / -20.2 ps
+Overflow after repair          0                   0
+Pins per 25 um2 over the file  mean 566, max 800   mean 567, max 800
+=============================  ==================  ==================
+
+After repair the worst hold is no longer in the register file but at a
+crossing SRAM's read address (``u_noc_in.g_ram[0]`` raddr_in[4], -20.2 ps
+at FF), and the worst setup is -7.3 ps. The array leaves the pin density
+over the file as it was, so it is not expected to cure the router's hot
+spot by itself. That needs fewer or shorter wires in the read selects, or
+more room for the spine, and remains open.
+
+6. Open
+=======
+
+* Detailed routing of the register file region (item 4).
+* Hold after the second global route, now -20.2 ps, for the ECO stage.
+* The ECO, final stage and sign-off have not run on either database.

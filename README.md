@@ -36,8 +36,12 @@ overflow: the zero-capacity rows over the slices came from the top's own
 obstructions over the slice's layers, which are gone. Its detailed route
 was stopped after two passes at 16,735 violations, following top-12's
 course, so the register file spreading of top-13 did not give the router
-room there. It is not signed off, so every other top figure in the table
-below is still top-12's.
+room there. A trial from the same grid to global route with the register
+file's flops placed as an array, one word a row (now in the flow), took
+hold at the first route from -79.8 to -21.8 ps and after repair from -53.3
+to -20.2 ps, but leaves the pin density over the file as it was. No top is
+signed off after top-12, so every other top figure in the table below is
+still top-12's.
 
 Closed: specification, interface and review table; bit-exact reference
 model; full RTL of both levels; testbench (12 runs) with the throughput goal
