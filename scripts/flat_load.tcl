@@ -33,6 +33,25 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
+# OpenSTA passes no clock edge through an ICG cell whose SE is held at 1,
+# which leaves every gated register untimed in shift. Those SE pins are
+# taken off the test_mode tree for the session, so the gates pass the clock.
+set held {}
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+  set pin [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+  if {[sta::pin_sim_logic_value $pin] eq "1"} {
+    lappend held $pin
+  }
+}
+if {[llength $held] > 0} {
+  unset_case_analysis [get_ports test_mode]
+  foreach pin $held {
+    disconnect_pin [get_nets -of_objects $pin] $pin
+  }
+  set_case_analysis 1 [get_ports test_mode]
+}
+puts "FREE_ENABLES [llength $held]"
+
 # Loads set by the SDC after the SPEF are timed wrongly until it is read again.
 read_parasitics
 
