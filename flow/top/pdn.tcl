@@ -22,15 +22,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDPLL
 # -----------------------------------------------------------------------------
 
 # Rails on M1 and M2, straps on M5 to M7 in the spine, and a mesh on M8 and
-# M9 under the bumps, which stand on a 40 um pitch.
+# M9 under the bumps, which stand on a 40 um pitch. The south end of the
+# spine lies 34 um below the first bump row and is fed along the mesh, so
+# M8 and M9 take 80% of their area, each net 2 um in every 5 um, the
+# widest strap the layers allow.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.0 -offset 1.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.5 -pitch 5.0 -offset 1.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.5 -pitch 5.0 -offset 1.0 -nets {VDD VSS}
 
 # The kit's via rules need these cut pitches between M6 and M7 and
 # between M8 and M9, or the default via arrays break cut spacing.
@@ -65,20 +68,20 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells {eri_slice}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # The PLL has its own supply. Its grid replaces the core mesh over the block
-# and carries VDDPLL and VSS from M9 down to its M7 pins. Its VSS straps lie
-# in line with the core's, and VDDPLL sits in the core's free band, so that
-# only VSS is bridged across the gap below.
+# and carries VDDPLL and VSS from M9 down to its M7 pins. Its straps lie in
+# line with the core's, VDDPLL in place of VDD, so that VSS can be bridged
+# across the gap below.
 set pll [[ord::get_db_block] findInst u_pll]
 set pll_box [$pll getBBox]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set pll_x [expr {[$pll_box xMin] / double($dbu)}]
 set pll_y [expr {[$pll_box yMin] / double($dbu)}]
-set pll_m8_offset [expr {fmod(3.5 - $pll_y + 100.0, 10.0)}]
-set pll_m9_offset [expr {fmod(3.5 - $pll_x + 100.0, 10.0)}]
+set pll_m8_offset [expr {fmod(1.0 - $pll_y + 100.0, 5.0)}]
+set pll_m9_offset [expr {fmod(1.0 - $pll_x + 100.0, 5.0)}]
 
 define_pdn_grid -name pll -voltage_domains CORE -macro -cells {eri_pll} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid pll -layer M8 -width 1.6 -spacing 0.9 -pitch 10.0 -offset $pll_m8_offset -nets {VDDPLL VSS}
-add_pdn_stripe -grid pll -layer M9 -width 1.6 -spacing 0.9 -pitch 10.0 -offset $pll_m9_offset -nets {VDDPLL VSS}
+add_pdn_stripe -grid pll -layer M8 -width 2.0 -spacing 0.5 -pitch 5.0 -offset $pll_m8_offset -nets {VDDPLL VSS}
+add_pdn_stripe -grid pll -layer M9 -width 2.0 -spacing 0.5 -pitch 5.0 -offset $pll_m9_offset -nets {VDDPLL VSS}
 add_pdn_connect -grid pll -layers {M7 M8}
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch {0.114 0.114}
 
