@@ -13,7 +13,9 @@ ERI cluster design review
 The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below
 came with a concrete failing case. A second reading of the plan against the
-requirements later added S1 to S6. Every fix is in the specification and
+requirements later added S1 to S6. The read sets of the root-weight
+engine's register file, a change after RTL freeze, were reviewed the same
+way against the requirements and the specification, which added C1 to C3. Every fix is in the specification and
 the interface document, and each row names the bench run or flow run that
 covers it.
 
@@ -41,10 +43,10 @@ covers it.
      - Eight job slots of eight beats, freed out of order. The host splits longer contractions into partial jobs.
      - bench ``long_job``
    * - R4
-     - A throughput figure over whole jobs depends on the window's     m phase: 92 or 93 completions in 50,000 cycles.
-     - edium   P
-     - erformance counters of retired integral-roots and cycles, read  b over APB at the window's ends, checked against the jobs seen to complete.
-     - ench ``workload``
+     - A throughput figure over whole jobs depends on the window's phase: 92 or 93 completions in 50,000 cycles.
+     - medium
+     - Performance counters of retired integral-roots and cycles, read over APB at the window's ends, checked against the jobs seen to complete.
+     - bench ``workload``
    * - R5
      - A NoC reset empties the crossing while four long jobs are still read from their slots, and new packets overwrite them.
      - high
@@ -88,8 +90,8 @@ covers it.
    * - S4
      - After a NoC reset in mid-packet the router continues with beat five, which the block takes as a header, or a table load that overwrites coefficients.
      - high
-     - ``noc_rst_n`` also resets the router's port, so the first beat  b after it is a header in both directions. A partial inbound packet is dropped and the outbound packet is sent again from its header.
-     - ench ``noc_reset``
+     - ``noc_rst_n`` also resets the router's port, so the first beat after it is a header in both directions. A partial inbound packet is dropped and the outbound packet is sent again from its header.
+     - bench ``noc_reset``
    * - S5
      - A core reset clears the outbound write pointer but not the NoC read pointer, so 24 old entries are sent again. A NoC reset loses the start of the next packet.
      - high
@@ -98,5 +100,20 @@ covers it.
    * - S6
      - The collector passes at most one value per core cycle, not the 2.2 the plan assumed. (dd|pp) with four draining slices leaves no margin, and three FMA units would lose 17%.
      - medium
-     - Each slice fills its own packet region of the outbound FIFO,    b in parallel, two values to a beat (1.78 values a cycle with     ` headers).
-     - ench ``four_slices``, ``workload``
+     - Each slice fills its own packet region of the outbound FIFO in parallel, two values to a beat (1.78 values a cycle with headers).
+     - bench ``four_slices``, ``workload``
+   * - C1
+     - A later program reads R5 on port c, outside that port's set, in an FMA right after the LDK that writes it. The value is forwarded and correct, but seven instructions later the same read gives +0, so with a stale set the result depends on the schedule.
+     - low
+     - The sets are generated with the ROM, and the model's program section states the rule. A stale package fails the check that the generated files are current.
+     - model test ``test_rtl_is_current``
+   * - C2
+     - A wrong entry in the generator's table of ports per opcode (SELA without port b) drops five registers from port b's set, every model test still passes, and the engine is wrong only above T = 32 where the read is not forwarded.
+     - low
+     - A model test runs every program with the sets applied on table and asymptotic cases and fails on that wrong entry, and the dispatcher's unit bench asserts that every issued read lies in its set.
+     - model tests ``test_port_reads_cover_the_program``, ``test_short_port_reads_are_caught``, dispatcher unit bench
+   * - C3
+     - The specification's record of RTL changes since the freeze did not list the read sets.
+     - low
+     - Listed with its reason and figures in the specification's floorplan section.
+     - none needed

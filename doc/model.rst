@@ -205,6 +205,17 @@ other work fills their gaps. The entry points are ``RW_ENTRY_1`` to
 ``RW_ENTRY_5`` in ``eri_rw_pkg``, which also holds the opcode and field
 constants.
 
+The program reads 56 registers on port a, 52 on port b and 21 on port c, R0
+apart. The generator writes these sets into ``eri_rw_pkg`` as
+``RW_READS_A`` to ``RW_READS_C`` with the ROM, and the engine's read select
+of each port covers only its set. A register outside a port's set reads as
++0 there once its value has left the pipeline, while a value still in flight
+is forwarded, so with a stale set the result would depend on the schedule.
+A new program therefore comes with its own sets. The check that the
+generated files are current fails on a stale package, a model test runs
+every program with the sets applied, and the dispatcher's unit bench flags
+any issued read outside them.
+
 5.3 Constants
 -------------
 

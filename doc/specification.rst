@@ -458,7 +458,7 @@ which run straight in to its south pins through a corridor on M4 and M5.
 
 RTL freeze was declared after the first full pass of both levels (slice
 run slice-10, top run top-11) on the RTL of commit 3632c12. From then on an
-RTL change needs a reason from a report, a review or a failing test. Two
+RTL change needs a reason from a report, a review or a failing test. Three
 changes have been made since. The outbound crossing's pointers moved by a
 whole packet in one update, so several bits of their Gray words could
 change at once (a review of the crossings against the RTL), and they now
@@ -468,7 +468,13 @@ an accepted beat, so the 400 ps input delay of ``noc_in_valid`` and the
 ready term drove the load enables of 257 flops and missed setup at SS by
 37.9 ps (sign-off of top-12). It now loads in every ``noc_clk`` cycle, and
 its valid flag alone says whether it holds a beat, which is invisible at
-the ports. The slice's RTL is unchanged. The outlines fixed at the freeze
+the ports. The detailed router left 10,356 of top-12's 12,195 violations
+over the root-weight engine's register file, whose read selects made the
+densest pins of the spine, and placement alone did not clear it (top-13,
+top-14 and an array placement). Each read port of the file now selects only
+among the registers that the program reads on it (56, 52 and 21 of 63, as
+described in the model's program section), which takes the select terms
+from 189 to 129. The slice's RTL is unchanged. The outlines fixed at the freeze
 are given in the table below. The slice's is the one that 53% utilisation
 of its cells and macros gives over the core.
 

@@ -99,7 +99,11 @@ module eri_rw_engine
   end
 
   // The ROM output is registered before decode, with its three register
-  // sources also decoded one-hot for the decode-stage file read.
+  // sources also decoded one-hot for the decode-stage file read. Each port
+  // selects only among the registers that the program reads on it, which
+  // takes a third of the select terms out of the file's read path.
+  localparam logic [2:0][63:0] PORT_READS = {RW_READS_C, RW_READS_B, RW_READS_A};
+
   logic [2:0][5:0]  rom_source;
   logic [2:0][63:0] id_select;
 
@@ -109,7 +113,7 @@ module eri_rw_engine
     if (fetch) begin
       id_insn <= rom_insn;
       for (int port = 0; port < 3; port++) begin
-        id_select[port] <= 64'd1 << rom_source[port];
+        id_select[port] <= (64'd1 << rom_source[port]) & PORT_READS[port];
       end
     end
   end
@@ -368,7 +372,9 @@ module eri_rw_engine
     for (int port = 0; port < 3; port++) begin
       early_value[port] = '0;
       for (int index = 1; index < 64; index++) begin
-        early_value[port] = early_value[port] | (registers[index] & {32{id_select[port][index]}});
+        if (PORT_READS[port][index]) begin
+          early_value[port] = early_value[port] | (registers[index] & {32{id_select[port][index]}});
+        end
       end
       if (wb_valid && wb_dest == id_source[port]) begin
         early_value[port] = wb_value;

@@ -13,6 +13,11 @@ package eri_rw_pkg;
   localparam int unsigned RW_ENTRY_5 = 978;
   localparam int unsigned RW_LENGTH  = 1335;
 
+  // registers that the program reads on ports a, b and c
+  localparam logic [63:0] RW_READS_A = 64'hffffebbffffbff6a;  // 56 registers
+  localparam logic [63:0] RW_READS_B = 64'h9bfbf39fbefdfffe;  // 52 registers
+  localparam logic [63:0] RW_READS_C = 64'h00ac0c604087439e;  // 21 registers
+
   // instruction fields
   localparam int unsigned RW_OP_LSB = 24;
   localparam int unsigned RW_D_LSB  = 18;

@@ -121,6 +121,36 @@ class ProgramTest(unittest.TestCase):
         with self.assertRaises(ValueError):
             rw_program.execute(broken, entries[1], regs)
 
+    def test_port_reads_cover_the_program(self):
+        image, entries = rw_program.rom()
+        masks = rw_program.port_reads(image)
+        rng = random.Random(55)
+        regimes = set()
+        for trial in range(10):
+            geometry = ('molecular', 'far')[trial % 2]
+            n = 1 + trial % 5
+            regs = case(rng, geometry)
+            _, t = expected_words(regs, n)
+            regimes.add('asymptotic' if t >= 32 else 'table')
+            self.assertEqual(rw_program.execute(image, entries[n], regs, masks=masks),
+                             rw_program.run_rw(regs, n), (trial, t))
+        self.assertEqual(regimes, {'asymptotic', 'table'})
+
+    def test_short_port_reads_are_caught(self):
+        image, entries = rw_program.rom()
+        table = dict(rw_program.PORT_READS)
+        table[rw_program.OP_SELA] = (True, False, False)
+        masks = rw_program.port_reads(image, table)
+        rng = random.Random(56)
+        for trial in range(20):
+            regs = case(rng, 'far')
+            _, t = expected_words(regs, 5)
+            if t >= 32:
+                break
+        self.assertGreaterEqual(t, 32)
+        self.assertNotEqual(rw_program.execute(image, entries[5], regs, masks=masks),
+                            rw_program.run_rw(regs, 5))
+
     def test_rom_fits(self):
         image, entries = rw_program.rom()
         self.assertLessEqual(len(image), 2048)

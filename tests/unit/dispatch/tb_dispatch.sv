@@ -353,6 +353,22 @@ module tb_dispatch;
     end
   end
 
+  // The file serves each port only its read set from the generated package.
+  // A read outside it would be served only while the value is still
+  // forwarded, so every issued read must lie in its set.
+  localparam logic [2:0][63:0] READ_SETS = {eri_rw_pkg::RW_READS_C, eri_rw_pkg::RW_READS_B, eri_rw_pkg::RW_READS_A};
+
+  always @(posedge clk) begin
+    if (rst_n && u_dispatch.u_engine.issue) begin
+      for (int port = 0; port < 3; port++) begin
+        if (u_dispatch.u_engine.id_reads[port] && u_dispatch.u_engine.id_source[port] != 6'd0) begin
+          assert (READ_SETS[port][u_dispatch.u_engine.id_source[port]])
+            else $error("R%0d read on port %0d outside its read set", u_dispatch.u_engine.id_source[port], port);
+        end
+      end
+    end
+  end
+
   always_comb begin
     all_quiet = feed_index >= beat_total && published.size() == 0 && u_dispatch.engine_idle;
     for (int slot = 0; slot < 8; slot++) begin
