@@ -180,8 +180,8 @@ VDD and VSS are at the kit's core voltage (0.63 V at SS, 0.7 V at TT,
 its own bump over the PLL. The block draws 345.3 mW at TT on the sustained
 workload in func (top-12 sign-off, slices included), about 0.49 A.
 
-The block's grid ends in a mesh of 1.6 um straps at a 10 um pitch on M8
-and M9. The bumps stand in a checkerboard on a 40 um pitch, lined up on the
+The block's grid ends in a mesh on M8 and M9, each net in 2 um straps on
+a 5 um pitch. The bumps stand in a checkerboard on a 40 um pitch, lined up on the
 PLL centre at (204.714, 321.690) um, where the bump is VDDPLL. Only sites
 whose 16 um pad lies wholly on the block are used, which gives the count
 below.
@@ -293,11 +293,12 @@ The cluster misses the limits below. The slice (slice-11) misses none.
 ======================================= ================ ================================================ ===========================
 Figure                                  Limit            Measured                                         Run
 ======================================= ================ ================================================ ===========================
-Detailed-route violations               0                12,195 after three passes, 10,356 of them over   top-12
-                                                         the register file (x 160 to 260, y 60 to 100 um)
+Detailed-route violations               0                12,195 after three passes, 10,356 of them over   top-12, top-15
+                                                         the register file (x 160 to 260, y 60 to 100
+                                                         um), and 3,006 after four passes in top-15
 Shorts in the GDS                       0                370                                              top-12 sign-off
-Global-route overflow                   0                none since the top lays no obstruction over      top-14
-                                                         the slices (1,070 in top-12)
+Global-route overflow                   0                0 at the first route, 6 after repair at the      top-15
+                                                         south edge (1,070 in top-12)
 Setup at SS                             0                -37.9 ps, 10 endpoints from ``noc_in_valid``     top-12 sign-off
 Hold at FF and TT                       0                -20.9 ps and -11.4 ps, 29 endpoints at scan      top-12 sign-off
                                                          inputs of the register file
@@ -306,7 +307,8 @@ Flat hold at SS and FF, func and bypass 0                -42.1 ps (197 endpoints
 Data pin slew at SS                     320 ps           444.8 ps, 79 pins                                top-12 sign-off
 Clock pin slew at TT                    60 ps            158.3 ps, 35 of 17,841 pins                      top-12 sign-off
 Core clock skew, flat                   100 ps           148.4 ps SS, 123.7 ps TT, 111.5 ps FF            own check, top-12, slice-11
-Static IR drop, top                     2.0%             3.48% VDD, 4.00% VSS                             top-12 sign-off
+Static IR drop, top                     2.0%             3.48% VDD, 4.00% VSS (1.63% and 1.65% with the   top-12 sign-off
+                                                         present mesh, on a copy of top-12)
 Static IR drop, slice plus top          3%               4.1% VDD, 4.8% VSS (VDDPLL 0.3%)                 own check, top-12, slice-11
 Netlist against RTL                     equal            outbound crossing pointers in their old form     top-12 sign-off
 Slice abstract                          routed slice     placed and routed on the pre-route abstract      top-12 sign-off
@@ -319,16 +321,21 @@ the planned 3.2 billion.
 
 Most router violations and data pin slew misses, and every hold endpoint,
 lie in the root-weight unit's register file, whose cells fill 69% of the
-rows there.
+rows there. Each of its read ports now selects only among the registers
+that the program reads on it, which took the file's read cone from 4,667 to
+3,330 cells, and top-15, built with it, left 3,006 violations after four
+detailed-route passes, where top-12 stalled at 12,195 after three.
 The setup miss is the inbound beat register's load enable, which the RTL
 no longer has (it loads in every ``noc_clk`` cycle), but no routed layout
 carries that change yet. Run top-14 rebuilt the top on the current RTL
 with no global-route overflow, and its detailed route was stopped after two
-passes at 16,735 violations. The register file's flops are now placed as an
-array, one word a row, which took hold after global-route repair from -53.3
-to -20.2 ps in a trial that was not detail-routed. The skew comes from a trunk balanced to a
+passes at 16,735 violations. Placing the register file's flops as an
+array, one word a row, took hold after global-route repair from -53.3 to
+-20.2 ps but gave the router more violations (62,060 after the first pass),
+so the flow no longer does it. The skew comes from a trunk balanced to a
 slice abstract that gave the slice's tree as 298 ps against its routed
 224 to 261 ps. The IR drop is worst at the outbound crossing SRAMs at the
-south end, the farthest point from the bump rows, and the denser grid over
-them now in the flow gave 2.81% and 3.09% on a copy of top-12's database,
-still above 2.0%.
+south end, the farthest point from the bump rows. With the denser grid
+over them and the present M8 and M9 mesh, sign-off's IR check on a copy of
+top-12's database gave 1.63% on VDD and 1.65% on VSS, within 2.0%, but no
+top built with that mesh has reached sign-off yet.

@@ -57,6 +57,11 @@ All modules      29 of 30  26
 Control logic    18 of 20  14
 ================ ========= =====
 
+Run 6 is the RTL with the register file's read sets (commit 09bda11),
+``signoff run CONFIG --only lock,design,bench,mutants -j 4`` (767 s for the
+mutants). It caught 28 of 30 and 18 of 20, and its four survivors are those
+of run 5 at the top level (mutants 7, 29, 106 and 107).
+
 3. Survivors
 ============
 

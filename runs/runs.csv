@@ -4,7 +4,7 @@ synth-02,eri_slice,1_synth,,,,,,,,,eri_fma did not elaborate in read_slang
 slice-02,eri_slice,4_place,54666,143.8 x 167.7,52.9,-10.3,-181.1,19.4,not run,not routed,test pins cut in the impl mode; netlist of slice-01
 slice-03,eri_slice,4_place,54666,143.8 x 167.7,52.9,-10.3,-181.1,19.4,0,not routed,global stage legalizes; trial global route WNS -59.5 ps
 slice-04,eri_slice,4_place,43362,138.1 x 160.9,53.1,94.5,0.0,10.6,0,not routed,current RTL with clock gates; ICGs kept by scan
-slice-05,eri_slice,4_place_groute,43362,138.1 x 160.9,53.1,55.8,0.0,12.2,0,not routed,trial global route of slice-04: 24% usage, no overflow
+slice-05,eri_slice,4_place_groute,43362,138.1 x 160.9,53.1,55.8,0.0,12.2,0,not routed,trial global route of slice-04: 24% usage and no overflow
 top-01,eri_cluster,4_place,139964,421.6 x 285.1,82.0,-323.0,-20800.0,,923,not routed,old RTL and a 120 x 140 um slice stand-in; spine widened to 181 um after GPL-0301 at 90 um
 top-02,eri_cluster,4_place,78252,398.6 x 336.4,51.1,-315.3,-8846.0,1.3,,not routed,current RTL on the placed slice's views (ideal clocks); spine 113.6 um from its cell area at 62%
 top-03,eri_cluster,4_place_groute,78252,398.6 x 336.4,51.1,-239.0,-18204.0,13.0,7088,not routed,trial global route of top-02 (3 rip-up iterations); overflow beside the PLL halo and along the south pins
@@ -14,7 +14,7 @@ top-05,eri_cluster,4_place,72584,411.8 x 336.4,,-201.5,-14469.8,-27.6,2009,not r
 top-06,eri_cluster,4_place,72584,409.2 x 336.4,,-45.1,-613.0,-19.8,not run,not routed,collector grant; port register enable; one-hot engine read; done event registered
 top-07,eri_cluster,4_place,72584,409.2 x 336.4,59.8,-40.8,-1994.4,-14.3,1773,not routed,every north pin west of the halo; pins clear of M7 straps; trial global route WNS -83.8 ps
 slice-07,eri_slice,7_final,50110,138.3 x 161.2,56.2,27.0,0.0,9.8,0,0,clock tree (SS 265 to 308 ps; skew 43 ps); detailed route clean; GDS and views from the final database
-top-08,eri_cluster,4_place,72584,409.2 x 336.4,,-57.5,-1247.4,-18.0,not run,not routed,canonical top on the routed slice views; first clock tree: trunk 290 to 383 ps at SS, then DPL-0036 on trunk repeaters over the tables
+top-08,eri_cluster,4_place,72584,409.2 x 336.4,,-57.5,-1247.4,-18.0,not run,not routed,canonical top on the routed slice views; first clock tree: trunk 290 to 383 ps at SS and then DPL-0036 on trunk repeaters over the tables
 slice-08,eri_slice,7_final,50112,138.3 x 161.2,56.4,16.2,0.0,10.7,0,0,SLVT clock buffers (SS 224 to 261 ps; skew 37 ps); RTL of 3632c12 without FSM recoding; sign-off: gatesim and rtl pass; clock pin slew 60.2 ps at TT over 60
 top-09,eri_cluster,4_place,72782,409.2 x 336.4,,-50.4,-504.3,-18.6,not run,not routed,RTL of 3632c12; slice channel rows cut back to the spine
 top-10,eri_cluster,6_1_groute,87939,409.2 x 336.4,,-16.5,-252.4,-100.2,1145,not routed,L-shaped SLVT trunk and padded branches (core registers 457 to 520 ps at SS before routing); repair at global route; slice-08 views
@@ -25,4 +25,5 @@ slice-11,eri_slice,7_final,50126,138.3 x 161.2,55.6,13.4,0.0,10.4,0,0,repair at 
 top-12,eri_cluster,7_final,178151,409.4 x 336.7,,-36.7,-126.1,-20.9,1070,12195,three detailed-route passes; placed and routed on slice-11 abstracts from before its routing; GDS with slice-11; sign-off: 18 groups pass; flat insertion 593.1 ps at SS (passes); skew 148.4 ps; IR 3.48/4.00%
 top-13,eri_cluster,6_1_groute,89123,409.4 x 336.7,,3.5,0.0,-35.8,1159,not routed,rebuilt on the routed slice views with the beat register change; register file spread by a partial blockage at 50%; trunk balanced at mid arrivals (target 470.6 ps); stopped at global route
 top-14,eri_cluster,6_route,89081,409.4 x 336.7,,2.0,0.0,-53.3,0,16735,no top obstruction over the slices: overflow 0 (first route and after repair); timing figures at global route after repair; detailed route stopped after two passes (50406; 16735); register file word-gate subtrees 120 ps a stage at FF
-top-14a,eri_cluster,6_1_groute,89541,409.4 x 336.7,,-7.3,-42.7,-20.2,0,not routed,trial from top-14 grid: register file flops placed as an array (one word a row); first route hold -21.8 ps (top-14 -79.8); worst hold after repair at a crossing SRAM read address
+top-14a,eri_cluster,6_route,89541,409.4 x 336.7,,-7.3,-42.7,-20.2,0,62060,trial from top-14 grid: register file flops placed as an array (one word a row); first route hold -21.8 ps (top-14 -79.8); worst hold after repair at a crossing SRAM read address; detailed route pass 0 62060; pass 1 stopped at 70% with 39971; timing figures at global route after repair
+top-15,eri_cluster,6_route,87284,409.4 x 336.7,,-34.3,-507.6,-44.8,6,3006,register file read sets (189 to 129 select terms) and M8/M9 mesh of 2 um every 5 um; flops left to the placer; timing figures at global route after repair; detailed route passes 41749; 10088; 8749; 3006 (fifth pass unfinished at the record)

@@ -18,30 +18,41 @@ The slice is **signed off**: the whole run of slice-11 in func, bypass and
 shift gave SIGNOFF PASS. The cluster is **not signed off**. The slice
 figures below come from slice-11, built with the slice flow of commit
 adee42a and judged whole on commit 983845d, and the top figures from run
-top-12 on the RTL of 3632c12 and the flow of commit 2ba3e2b (records in
-`runs/`). RTL freeze was declared on 3632c12 after the
-first full pass (specification, section 7). One RTL change has been made
-since, for a reason from a review: the outbound crossing's pointers now
-cross one Gray step per cycle (commit b3425ac, specification, section 2.4).
-No layout of the top carries that change yet, so top-12's netlist is one
-module behind the RTL. A second change followed for a timing reason from
-top-12's sign-off: the inbound beat register loads in every NoC cycle,
-qualified by its valid flag, so the port's input delay no longer drives 257
-load enables (specification, section 7). Bench, coverage and mutants
-pass on it.
+top-12 on the RTL of 3632c12 and the flow of commit 2ba3e2b, unless a row
+names another run (records in `runs/`; top-15 is built on commit afc074b).
+RTL freeze was declared on 3632c12 after the first full pass
+(specification, section 7). Three RTL changes have been made since, each
+for a reason that the specification gives. The outbound crossing's
+pointers now cross one Gray step per cycle (commit b3425ac, from a review),
+the inbound beat register loads in every NoC cycle, qualified by its valid
+flag (from top-12's setup miss), and the register file's read ports cover
+only the registers that the program reads (below). Top-12's netlist
+predates all three; top-14 carries the first two and top-15 all three, and
+neither is signed off. Bench, coverage and mutants pass on the current RTL.
 
 Run top-14 rebuilt the top on the current RTL and the routed slice's views
 (runs/top_fourteen.rst, flow of commit be4d929). Its global route has no
 overflow: the zero-capacity rows over the slices came from the top's own
 obstructions over the slice's layers, which are gone. Its detailed route
-was stopped after two passes at 16,735 violations, following top-12's
-course, so the register file spreading of top-13 did not give the router
-room there. A trial from the same grid to global route with the register
-file's flops placed as an array, one word a row (now in the flow), took
-hold at the first route from -79.8 to -21.8 ps and after repair from -53.3
-to -20.2 ps, but leaves the pin density over the file as it was. No top is
-signed off after top-12, so every other top figure in the table below is
-still top-12's.
+was stopped after two passes at 16,735 violations. Placing the register
+file's flops as an array, one word a row, was taken into detailed route too
+and did worse (62,060 after the first pass), so placement alone, in three
+forms, did not give the router room over the file.
+
+A third RTL change followed for that reason: each read port of the
+root-weight engine's register file now selects only among the registers
+that the program reads on it (56, 52 and 21 of 63, generated with the ROM),
+which cuts the file's read cone from 4,667 to 3,330 cells. Bench, coverage,
+mutants (28 of 30, 18 of 20), model tests and the dispatcher's unit bench
+pass on it, and its review added rows C1 to C3 to the design review. Run
+top-15, built by make on commit afc074b, left 3,006 router violations after four
+detailed-route passes, where top-12 stalled at 12,195 (runs/top_fifteen.rst).
+Its fifth pass, ECO, final stage and sign-off had not run when this was
+written. The top's M8 and M9 mesh is now twice as dense,
+which on a copy of top-12's database brings its static drop to 1.63% on VDD
+and 1.65% on VSS, within 2.0%. Flat timing now times shift inside the gated
+domains. No top is signed off after top-12, so every other top figure in
+the table below is still top-12's.
 
 Closed: specification, interface and review table; bit-exact reference
 model; full RTL of both levels; testbench (12 runs) with the throughput goal
@@ -56,11 +67,10 @@ hand-off folder (`make handoff`).
 
 Open (each with its figure and cause in `signoff/pending`):
 
-- Top routing: three detailed-route passes left 12,195 violations in
-  top-12, 85% of them over the root-weight unit's register file (x 160 to
-  260 um, y 60 to 100 um), whose read multiplexers fill 69% of the rows
-  there. Spreading the file at placement (top-14) left 16,735 after two
-  passes.
+- Top routing: top-15, with the register file's read sets, left 3,006
+  violations after four detailed-route passes (top-12: 12,195 after three,
+  85% of them over the register file). Placement alone (top-14 and an
+  array of the file's flops) did not help.
 - Top timing: setup -37.9 ps at SS (10 endpoints, the NoC inbound data
   registers) and hold -20.9 ps at FF (29 endpoints, scan inputs in the
   register file) at sign-off, with 79 data pins and 35 clock pins over
@@ -71,7 +81,9 @@ Open (each with its figure and cause in `signoff/pending`):
   over the whole file, and in top-14's global route one stage of such a
   subtree took 120 ps at FF, which left hold at -53.3 ps after repair.
 - Top power grid: static drop 3.48% on VDD and 4.00% on VSS against
-  2.0%, worst at the outbound crossing SRAMs at the south end.
+  2.0% in top-12, worst at the south end of the spine. The denser M8 and M9
+  mesh now in the flow gave 1.63% and 1.65% on a copy of top-12, but no top
+  with it has reached sign-off.
 - Top abstract: top-12 was placed and routed on an abstract of the slice
   written before its routing, so the sign-off's macros check finds other
   obstructions in the routed slice's LEF.
@@ -93,13 +105,14 @@ Open (each with its figure and cause in `signoff/pending`):
 | Slice clock tree | 300 ps planned | 224 to 261 ps SS, skew 37 ps | slice-11 |
 | Top sign-off | SIGNOFF PASS | FAIL, 18 groups pass | top-12 |
 | Top setup / hold at sign-off | 0 / 0 | -37.9 ps SS / -20.9 ps FF | top-12 sign-off |
-| Top global-route overflow | 0 | 0 at the first route and after repair | top-14 |
-| Top router violations | 0 | 12,195 after three passes (top-12); 16,735 after two, stopped (top-14) | top-12, top-14 |
-| Top IR drop | 2.0% | 3.48% VDD, 4.00% VSS | top-12 sign-off |
+| Top global-route overflow | 0 | 0 at the first route, 6 after repair at the south edge | top-15 |
+| Top router violations | 0 | 3,006 after four passes (top-15); 12,195 after three (top-12) | top-15, top-12 |
+| Top IR drop | 2.0% | 3.48% VDD, 4.00% VSS; 1.63% and 1.65% with the present mesh on a copy of top-12 | top-12 sign-off; sign-off `--only ir` on the copy |
 | IR drop, slice plus top | 3% | 4.1% VDD, 4.8% VSS, 0.3% VDDPLL | own check, top-12 and slice-11 |
 | Core insertion delay from the PLL | at most 595 ps | 593.1 ps SS, 470.0 ps TT, 400.0 ps FF, flat | own check, top-12 and slice-11 |
 | Core clock skew | at most 100 ps | 148.4 ps SS, 123.7 ps TT, 111.5 ps FF, flat | own check, top-12 and slice-11 |
 | Flat setup / hold, func | 0 / 0 | -38.0 ps SS / -42.1 ps SS, -27.7 ps FF | own check, top-12 and slice-11 |
+| Flat setup / hold, shift | 0 / 0 | +623.7 ps SS / -27.1 ps SS, -28.8 ps TT, -27.7 ps FF | own check, top-12 and slice-11 |
 | SLVT share of cells | at most 32% | 2.4% of the whole cluster (slice 3.1%, spine 0.8%) | own check, top-12 and slice-11 |
 | Record latency, spine to slice | 3 cycles | passes | own check, final netlists |
 | Result latency, slice to crossing | 4 cycles | passes | own check, final netlists |
