@@ -139,16 +139,27 @@ if {$step eq "global"} {
   # stage's estimates (top-10). Repair follows the tree stage: sizing and Vt
   # swap for setup, and hold buffers that may not cost setup, with scan
   # enable freed for the shift paths. Moved and new cells are legalized and
-  # the top is routed again.
+  # the top is routed again after each repair, since the incremental router
+  # took over 20 minutes on the repaired top.
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 2 \
     -skip_buffering -skip_gate_cloning -skip_last_gasp
+  detailed_placement
+  file delete -force $reports/groute_setup_congestion.rpt
+  global_route -allow_congestion \
+    -congestion_iterations $::env(GROUTE_ITERATIONS) \
+    -congestion_report_file $reports/groute_setup_congestion.rpt
+  estimate_parasitics -global_routing
+  lappend figures "" [stage_figures 6_1_setup]
+
+  # Hold is repaired on a route of every net. On the first route's estimate,
+  # with the repair's new buffers unrouted, it stopped at -18.9 ps after 71
+  # buffers (RSZ-0064), and the next route read -46.9 ps. Repaired on the
+  # second route, the top reads -15.3 ps after the third, for 25 ps of setup
+  # (-38.4 against -13.2 ps) and about 10 minutes more (top-17).
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 5
   set_case_analysis 0 [get_ports scan_en]
-
-  # The incremental router took over 20 minutes on the repaired top, where
-  # a whole new global route takes three, so the top is routed again.
   detailed_placement
   file delete -force $reports/groute_repair_congestion.rpt
   global_route -allow_congestion \
