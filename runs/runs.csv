@@ -31,3 +31,8 @@ slice-12,eri_slice,7_final,50126,138.3 x 161.2,56.1,12.7,0.0,10.4,0,0,rebuilt fr
 top-16,eri_cluster,6_route,87284,409.4 x 336.7,,-34.3,-507.6,-44.8,6,10088,rebuilt from an empty build folder on the slice-12 views; every stage equals top-15; timing figures at global route after repair; detailed route stopped after pass 1 (41749; 10088) with its report: 5992 of 10088 over the register file (x 200-260 y 60-100) and 829 over the program ROM logic
 top-16b,eri_cluster,6_route,87782,409.4 x 336.7,,-48.2,-664.7,-26.1,6,49,trial from top-16's clock tree database: global router keeps half of M2 and M3 and 0.6 of M4 over the register file (box from its flops); hold repair at global route stopped after 8 buffers (RSZ-0064); timing figures at global route after repair; detailed route passes 40952; 6863; 5152; 387; 49; setting taken into the flow as b14f950
 top-16c,eri_cluster,6_1_groute,85963,409.4 x 336.7,,not reached,not reached,not reached,not reached,not routed,trial from top-16's clock tree database: the setting of top-16b over the register file and also over the program ROM's logic (box 88 x 37 um from the program counter's fanout); first global route ran nine rounds of extra iterations against overflow in 43 min on one thread and was stopped as not converging
+top-17,eri_cluster,6_1_groute,87340,409.4 x 336.7,,-13.2,-50.0,-46.9,1,not routed,make from the clock tree (backend.mk changed by b14f950) on commit 2b398e7: tree figures equal top-16's but its database differs in bytes; first route -109.9 / -54.1 ps overflow 1; timing figures at global route after repair; hold repair stopped after 71 buffers (RSZ-0064); detailed route not run
+top-17 trial sign-off,eri_cluster,7_final,87782,409.4 x 336.7,,-91.1,-2351.9,-28.1,not run,44,top-16b's routed database (49 router violations) through the final stage and GDS as probes without ECO; sign-off without bench coverage mutants rebuilt faults: crossings rtl macros ir pass but for their pending rows (IR 1.77% VDD 1.58% VSS 0.04% VDDPLL); 553 slew pins; 44 routing violations; flat skew 132.2 ps SS; insertion 558.2 ps SS; the ECO's first run on this database was killed by the memory limit in its router's second attempt
+top-17a,eri_cluster,6_1_groute,88423,409.4 x 336.7,,-39.0,-253.7,-30.1,0,not routed,trial from make's placement: the register file's 64 word gates on a tree of their own driven and padded as a trunk branch; at global route the file's registers 460 to 512 ps SS but the spine's own tree 459 to 548 ps (before 430 to 527); not taken
+top-17b,eri_cluster,6_1_groute,88026,409.4 x 336.7,,-115.7,-11772.7,-51.7,not reached,not routed,trial from make's tree database: 2063 BUFx4 delay buffers ahead of 779 early clock leaves and slice pins towards the latest leaf (538 ps SS) then a new global route: leaves 463 to 580 ps SS; timing figures after the new route before repair; repair stopped with EST-0104; not taken
+top-17c,eri_cluster,6_1_groute,87805,409.4 x 336.7,,-38.4,-313.1,-15.3,1,not routed,trial of the global-route stage now in the flow: setup repair then a second global route then hold repair then a third route; from make's tree database; timing figures at global route after repair (make's one-route stage: -13.2 / -46.9 ps)

@@ -32,74 +32,60 @@ only the registers that the program reads (below). Top-12's netlist
 predates all three; top-14 carries the first two and top-15 all three, and
 neither is signed off. Bench, coverage and mutants pass on the current RTL.
 
-Run top-14 rebuilt the top on the current RTL and the routed slice's views
-(runs/top_fourteen.rst, flow of commit be4d929). Its global route has no
-overflow: the zero-capacity rows over the slices came from the top's own
-obstructions over the slice's layers, which are gone. Its detailed route
-was stopped after two passes at 16,735 violations. Placing the register
-file's flops as an array, one word a row, was taken into detailed route too
-and did worse (62,060 after the first pass), so placement alone, in three
-forms, did not give the router room over the file.
+Runs top-14 to top-16 rebuilt the top on the current RTL and the routed
+slice's views (runs/top_fourteen.rst, top_fifteen.rst, top_sixteen.rst).
+Global route has no overflow over the slices, and the register file's
+read sets took the detailed route from 12,195 violations after three
+passes (top-12) to 3,006 after four (top-15). The global router now keeps
+less of M2 to M4 over the file (commit b14f950), which in a trial from
+top-16's clock tree database (top-16b, built outside make) left 49 after
+five passes.
 
-A third RTL change followed for that reason: each read port of the
-root-weight engine's register file now selects only among the registers
-that the program reads on it (56, 52 and 21 of 63, generated with the ROM),
-which cuts the file's read cone from 4,667 to 3,330 cells. Bench, coverage,
-mutants (28 of 30, 18 of 20), model tests and the dispatcher's unit bench
-pass on it, and its review added rows C1 to C3 to the design review. Run
-top-15, built by make on commit afc074b, left 3,006 router violations after four
-detailed-route passes, where top-12 stalled at 12,195 (runs/top_fifteen.rst).
-Its fifth pass was lost when the runs stopped. Top-16 repeated that build
-from an empty folder and gave the same figures at every stage up to the
-router's second pass, whose report puts 5,992 of the 10,088 violations
-over the register file and 829 over the program ROM's logic
-(runs/top_sixteen.rst). The global router now keeps less of M2 to M4
-over the file (commit b14f950), which in a trial from top-16's clock tree
-database took the router's second to fifth passes to 6,863, 5,152, 387
-and 49 (top-15: 10,088, 8,749, 3,006, and its fifth pass lost). The trial's routed database (built outside make by a probe run with the
-setting now committed) has had no ECO, final stage or sign-off,
-and no top has been signed off since top-12. The top's M8 and M9 mesh is now twice as dense,
-which on a copy of top-12's database brings its static drop to 1.63% on VDD
-and 1.65% on VSS, within 2.0%. Flat timing now times shift inside the gated
-domains. No top is signed off after top-12, so every other top figure in
-the table below is still top-12's.
+Run top-17 (runs/top_seventeen.rst) judged that trial's routed database
+without an ECO, since the ECO stage's first run did not finish: its router
+restarts with a full pass over the die, stopped once with DRT-1231, and its
+second attempt was killed when memory ran out. The sign-off command, run
+without its bench, coverage, mutant, rebuilt and faults groups, passed the
+`crossings`, `rtl`, `macros` and `ir` items that top-12 had failed, so
+their pending rows are removed: the static drop is 1.77% on VDD, 1.58% on
+VSS and 0.04% on VDDPLL with the present M8 and M9 mesh. It still fails
+setup (-91.1 ps at SS), hold (-28.1 ps at FF), slew (553 pins) and routing
+(44 violations), and the flat clock check gives a skew of 132 ps, mostly
+inside the spine, whose leaves in the south-east arrive about 80 ps after
+those in the north because their route crosses the congested register file
+region. Two trials against that spread did not help and are not in the
+flow. Hold repair at global route now runs on a second route of every net:
+in a trial from top-17's tree, the top then read -15.3 ps of hold after
+global route instead of -46.9 ps, for 25 ps of setup. No top has been
+signed off since top-12, and the figures in the table come from the run
+that each row names.
 
 Closed: specification, interface and review table; bit-exact reference
 model; full RTL of both levels; testbench (12 runs) with the throughput goal
 met; coverage bench with 100% of lines and branches, run in CI; mutants
 above both bars; both levels with GDS, views and a whole sign-off run in
-func, bypass and shift; the slice's sign-off; the top's structure check
-(unread write-data bits listed) and `rtl` check, and its crossing list but
-for the outbound pointers that top-12 still has in their old form; the
-flat insertion delay; the
-project's own checks on the final netlists, with their bad-input twins; the
-hand-off folder (`make handoff`).
+func, bypass and shift; the slice's sign-off; the top's structure, `rtl`,
+`crossings` and `macros` checks and its static IR drop (top-17 trial
+database); the flat insertion delay; the project's own checks on the
+final netlists, with their bad-input twins; the hand-off folder
+(`make handoff`).
 
 Open (each with its figure and cause in `signoff/pending`):
 
-- Top routing: top-15, with the register file's read sets, left 3,006
-  violations after four detailed-route passes (top-12: 12,195 after three,
-  85% of them over the register file). Placement alone (top-14 and an
-  array of the file's flops) did not help. After the second pass 59% lie
-  over the file and 8% over the program ROM's logic (top-16). Less of M2
-  to M4 for the global router over the file took the fourth pass's count
-  from 3,006 to 387, and the fifth left 49. No ECO has run on it yet.
-- Top timing: setup -37.9 ps at SS (10 endpoints, the NoC inbound data
-  registers) and hold -20.9 ps at FF (29 endpoints, scan inputs in the
-  register file) at sign-off, with 79 data pins and 35 clock pins over
-  their slew limits.
-- Core clock skew: 148.4 ps flat at SS against 100 ps. The slices arrive
-  at 445 to 519 ps and the spine at 501 to 593 ps, the register file last.
-  Each of the file's 63 word gates drives 32 flops that the placer spreads
-  over the whole file, and in top-14's global route one stage of such a
-  subtree took 120 ps at FF, which left hold at -53.3 ps after repair.
-- Top power grid: static drop 3.48% on VDD and 4.00% on VSS against
-  2.0% in top-12, worst at the south end of the spine. The denser M8 and M9
-  mesh now in the flow gave 1.63% and 1.65% on a copy of top-12, but no top
-  with it has reached sign-off.
-- Top abstract: top-12 was placed and routed on an abstract of the slice
-  written before its routing, so the sign-off's macros check finds other
-  obstructions in the routed slice's LEF.
+- Top routing: 49 router violations after five passes in the top-16b
+  trial, 44 in sign-off's routing check, 18 of them NoC data nets shorted
+  to the south slices' obstructions and one NoC pin against the supply
+  straps at the south edge. The flow's own route of this setting has not
+  run, and the ECO stage has not completed a run (top-17).
+- Top timing: setup -91.1 ps at SS (the program counter through the
+  program ROM's logic, 47 ps of it clock skew) and hold -28.1 ps at FF
+  (217 endpoints) on the trial database without ECO, with 553 pins over
+  the slew limit, the worst on long repair-buffer nets in the ROM's logic.
+- Core clock skew: 132 ps flat at SS, TT and FF against 100 ps (top-17
+  trial). The spine spreads from 426 to 558 ps at SS, the table
+  registers first and the register file last, and the slices lie between
+  (449 to 528 ps). The spine's leaves follow their position: the route
+  over the congested south-east makes those leaves late.
 - Cell counts and die far above the plan (below).
 
 | Target | Limit | Measured | Run |
@@ -117,15 +103,15 @@ Open (each with its figure and cause in `signoff/pending`):
 | Slice IR drop | 1.0% | 0.57% VDD, 0.83% VSS | slice-11 sign-off |
 | Slice clock tree | 300 ps planned | 224 to 261 ps SS, skew 37 ps | slice-11 |
 | Top sign-off | SIGNOFF PASS | FAIL, 18 groups pass | top-12 |
-| Top setup / hold at sign-off | 0 / 0 | -37.9 ps SS / -20.9 ps FF | top-12 sign-off |
-| Top global-route overflow | 0 | 0 at the first route, 6 after repair at the south edge | top-15 |
-| Top router violations | 0 | 3,006 after four passes (top-15); 49 after five with the router setting of b14f950 (top-16 trial); 12,195 after three (top-12) | top-15, top-16, top-12 |
-| Top IR drop | 2.0% | 3.48% VDD, 4.00% VSS; 1.63% and 1.65% with the present mesh on a copy of top-12 | top-12 sign-off; sign-off `--only ir` on the copy |
+| Top setup / hold at sign-off | 0 / 0 | -91.1 ps SS / -28.1 ps FF, without ECO (top-12: -37.9 / -20.9) | top-17 trial sign-off |
+| Top global-route overflow | 0 | 1 at the first route and after repair, at the south-east edge (x 340 to 360 um) | top-17 |
+| Top router violations | 0 | 49 after five passes with the router setting of b14f950, 44 in sign-off's routing check (top-16b, top-17); 3,006 after four (top-15); 12,195 after three (top-12) | top-16b, top-17 trial sign-off |
+| Top IR drop | 2.0% | 1.77% VDD, 1.58% VSS, 0.04% VDDPLL | top-17 trial sign-off |
 | IR drop, slice plus top | 3% | 4.1% VDD, 4.8% VSS, 0.3% VDDPLL | own check, top-12 and slice-11 |
-| Core insertion delay from the PLL | at most 595 ps | 593.1 ps SS, 470.0 ps TT, 400.0 ps FF, flat | own check, top-12 and slice-11 |
-| Core clock skew | at most 100 ps | 148.4 ps SS, 123.7 ps TT, 111.5 ps FF, flat | own check, top-12 and slice-11 |
-| Flat setup / hold, func | 0 / 0 | -38.0 ps SS / -42.1 ps SS, -27.7 ps FF | own check, top-12 and slice-11 |
-| Flat setup / hold, shift | 0 / 0 | +623.7 ps SS / -27.1 ps SS, -28.8 ps TT, -27.7 ps FF | own check, top-12 and slice-11 |
+| Core insertion delay from the PLL | at most 595 ps | 558.2 ps SS, 447.3 ps TT, 384.4 ps FF, flat | own check, top-17 trial and slice-12 |
+| Core clock skew | at most 100 ps | 132.2 ps SS, 132.9 ps TT, 133.0 ps FF, flat | own check, top-17 trial and slice-12 |
+| Flat setup / hold, func | 0 / 0 | -91.1 ps SS / -11.5 ps SS, -28.1 ps FF | own check, top-17 trial and slice-12 |
+| Flat setup / hold, shift | 0 / 0 | +453.5 ps SS / -11.5 ps SS, -28.0 ps FF | own check, top-17 trial and slice-12 |
 | SLVT share of cells | at most 32% | 2.4% of the whole cluster (slice 3.1%, spine 0.8%) | own check, top-12 and slice-11 |
 | Record latency, spine to slice | 3 cycles | passes | own check, final netlists |
 | Result latency, slice to crossing | 4 cycles | passes | own check, final netlists |
