@@ -21,7 +21,9 @@ signed off**. The slice figures below come from slice-11, built with the
 slice flow of commit adee42a and judged whole on commit 983845d, and
 repeated by slice-12, and the top figures from run top-12 on the RTL of
 3632c12 and the flow of commit 2ba3e2b, unless a row names another run
-(records in `runs/`; top-15 and top-16 are built on commit afc074b).
+(records in `runs/`; top-15 and top-16 are built on commit afc074b, and
+top-16b and top-17 on the flow of commit 2b398e7, with the route stage's
+trial setting that b14f950 took in).
 RTL freeze was declared on 3632c12 after the first full pass
 (specification, section 7). Three RTL changes have been made since, each
 for a reason that the specification gives. The outbound crossing's
