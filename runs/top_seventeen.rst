@@ -73,10 +73,10 @@ removed the wires of 2,300 nets. Its detailed route then ran as follows.
 ================================  =========  ==========  ================
 Router run                        Pass       Violations  Time
 ================================  =========  ==========  ================
-First                             0          9,518       39 min, 38.5 GB
-First                             1          2,187       about 25 min
+First                             0          9,518       39 min, 35.1 GB
+First                             1          2,187       43 min, 38.5 GB
 First                             2          stopped     DRT-1231
-Second (the net's wire removed)   0          11,324      about 40 min
+Second (the net's wire removed)   0          11,324      42 min, 38.8 GB
 Second                            1          stopped     at 80%, see below
 ================================  =========  ==========  ================
 
@@ -259,6 +259,10 @@ Flat timing, func               fail: setup -91.1 ps SS; hold -11.5 ps
                                 SS (18), -28.1 ps FF (295)
 Flat timing, bypass and shift   fail on hold only, the same endpoints
 ==============================  ==========================================
+
+The README's layout picture now shows this database: drawn by
+flow/slice/image.tcl with the top's settings (M2 to M7, 0.4 um a pixel)
+and reduced to 800 pixels and 64 colours with ImageMagick.
 
 The skew check puts the spine at 426 to 558 ps at SS, the table registers
 first and the register file's word 44 last, and the slices at 449 to 528

@@ -10,7 +10,7 @@ FMA units and accumulate the integrals in 64-bit fixed point. Results leave
 on a 128-bit stream. The block is built in ASAP7 for an 800 MHz core clock
 with 50 SRAMs, from SystemVerilog RTL through an own OpenROAD Tcl flow.
 
-![Routed cluster top, run top-12, signal layers M2 to M7](runs/pictures/eri_cluster_layout.png)
+![Routed cluster top, the top-16b trial database without ECO (run top-17), signal layers M2 to M7](runs/pictures/eri_cluster_layout.png)
 
 ## Status
 
