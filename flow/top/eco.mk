@@ -3,7 +3,10 @@
 # Timing repair and incremental route of the top
 # -----------------------------------------------------------------------------
 
-# Its detailed router runs on as many threads as the route stage's.
+# Its detailed router runs on as many threads as the route stage's. It
+# starts with a full pass over the die however small the repair, and on
+# ten threads it peaked at 38.8 GB (top-17), so nothing else may run
+# beside it.
 OPENROAD_ECO := $(OPENROAD_ROUTE)
 
 $(TOP_BUILD)/%: export ECO_INPUT          := 6_route.odb
