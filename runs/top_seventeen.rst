@@ -228,7 +228,22 @@ constrained    PASS    26 of 26
 sdc            PASS    34 of 34
 gatesim        PASS    24 of 24
 rtl            FAIL    7 of 8: only its pending row, which is removed
+levels         PASS    1 of 1
+electrical     OPEN    1 of 19: slew and capacitance, below
+slack          OPEN    59 of 66: setup and hold, below
+clocks         OPEN    39 of 42: clock pin slew at TT, below
+routing        OPEN    4 of 21: 44 violations, below
+lvs            OPEN    6 of 7: 3 shorts
+drc            OPEN    3 of 9: 12 markers at three places, below
+goals          ERROR   1 of 2: no throughput figure without the bench
 =============  ======  ==============================================
+
+The run ended::
+
+    SIGNOFF FAIL eri_cluster (not signed off): 14 passed; failed: rtl, crossings, macros, ir, goals; open: routing, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna; not run: bench, coverage, mutants, rebuilt, faults, record
+
+It took 90 minutes on four jobs, 60 of them in DRC over 279 of the die's
+1,394 windows. The die area is 137,410 um^2 against the goal of 137,851.
 
 The timing items fail as the ECO's extraction showed: setup -91.1 ps at
 SS (58 endpoints), hold -28.1 ps at FF (217) and -10.7 ps at TT (29), 553
@@ -244,8 +259,12 @@ violations::
 
 Of its 21 shorts, 18 join NoC data nets to the south slices' obstructions
 (14 on M5 beside u_slice_se's south-east corner), and noc_in_data[166]
-meets the VDD and VSS straps at its own pin on the south edge. The DRC and
-LVS groups had not ended when this record was written.
+meets the VDD and VSS straps at its own pin on the south edge. LVS finds
+three shorts (noc_in_data[15] to noc_in_data[37] through u_slice_sw, and
+two among the register file's gate clock nets). DRC's 12 markers lie at
+the same places: M6, M7 and V6 spacing at that NoC pin (249.3, 0.75 um),
+M5 and V5 spacing between two gate clock nets (230.5, 79.7 um), and two
+M5 bends at (69.0, 21.1 um) over u_slice_sw.
 
 The project's own checks ran on the trial's final netlist with the
 routed slice (slice-12) and their SPEF:
@@ -258,6 +277,9 @@ Skew (at most 100 ps)           fail: 132.2 ps SS, 132.9 TT, 133.0 FF
 Flat timing, func               fail: setup -91.1 ps SS; hold -11.5 ps
                                 SS (18), -28.1 ps FF (295)
 Flat timing, bypass and shift   fail on hold only, the same endpoints
+IR drop, slice plus top         pass: 2.35% VDD, 2.41% VSS, 0.04% VDDPLL
+                                (at most 3% and 2%), on this run's report
+                                and slice-12's
 ==============================  ==========================================
 
 The README's layout picture now shows this database: drawn by

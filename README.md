@@ -52,23 +52,23 @@ without its bench, coverage, mutant, rebuilt and faults groups, passed the
 their pending rows are removed: the static drop is 1.77% on VDD, 1.58% on
 VSS and 0.04% on VDDPLL with the present M8 and M9 mesh. It still fails
 setup (-91.1 ps at SS), hold (-28.1 ps at FF), slew (553 pins) and routing
-(44 violations), and the flat clock check gives a skew of 132 ps, mostly
-inside the spine, whose leaves in the south-east arrive about 80 ps after
-those in the north because their route crosses the congested register file
-region. Two trials against that spread did not help and are not in the
-flow. Hold repair at global route now runs on a second route of every net:
-in a trial from top-17's tree, the top then read -15.3 ps of hold after
-global route instead of -46.9 ps, for 25 ps of setup. No top has been
-signed off since top-12, and the figures in the table come from the run
-that each row names.
+(44 violations, 3 shorts in LVS, 12 DRC markers at three places), and the
+flat clock check gives a skew of 132 ps, mostly inside the spine, whose
+leaves in the south-east arrive about 80 ps after those in the north
+because their route crosses the congested register file region. Two trials
+against that spread did not help and are not in the flow. Hold repair at
+global route now runs on a second route of every net: in a trial from
+top-17's tree, the top then read -15.3 ps of hold after global route
+instead of -46.9 ps, for 25 ps of setup. No top has been signed off since
+top-12, and the figures in the table come from the run that each row names.
 
 Closed: specification, interface and review table; bit-exact reference
 model; full RTL of both levels; testbench (12 runs) with the throughput goal
 met; coverage bench with 100% of lines and branches, run in CI; mutants
 above both bars; both levels with GDS, views and a whole sign-off run in
 func, bypass and shift; the slice's sign-off; the top's structure, `rtl`,
-`crossings` and `macros` checks and its static IR drop (top-17 trial
-database); the flat insertion delay; the project's own checks on the
+`crossings` and `macros` checks, its static IR drop and the IR split of
+slice plus top (top-17 trial database); the flat insertion delay; the project's own checks on the
 final netlists, with their bad-input twins; the hand-off folder
 (`make handoff`).
 
@@ -104,12 +104,12 @@ Open (each with its figure and cause in `signoff/pending`):
 | Slice data pin slew at SS | 320 ps | 308.6 ps | slice-11 sign-off |
 | Slice IR drop | 1.0% | 0.57% VDD, 0.83% VSS | slice-11 sign-off |
 | Slice clock tree | 300 ps planned | 224 to 261 ps SS, skew 37 ps | slice-11 |
-| Top sign-off | SIGNOFF PASS | FAIL, 18 groups pass | top-12 |
+| Top sign-off | SIGNOFF PASS | FAIL, 18 groups pass (top-12); on the top-16b trial database without ECO, run without the bench groups, 14 pass and 4 more fail only on their removed pending rows | top-12, top-17 trial sign-off |
 | Top setup / hold at sign-off | 0 / 0 | -91.1 ps SS / -28.1 ps FF, without ECO (top-12: -37.9 / -20.9) | top-17 trial sign-off |
 | Top global-route overflow | 0 | 1 at the first route and after repair, at the south-east edge (x 340 to 360 um) | top-17 |
 | Top router violations | 0 | 49 after five passes with the router setting of b14f950, 44 in sign-off's routing check (top-16b, top-17); 3,006 after four (top-15); 12,195 after three (top-12) | top-16b, top-17 trial sign-off |
 | Top IR drop | 2.0% | 1.77% VDD, 1.58% VSS, 0.04% VDDPLL | top-17 trial sign-off |
-| IR drop, slice plus top | 3% | 4.1% VDD, 4.8% VSS, 0.3% VDDPLL | own check, top-12 and slice-11 |
+| IR drop, slice plus top | 3% | 2.35% VDD, 2.41% VSS, 0.04% VDDPLL | own check, top-17 trial sign-off and slice-12 |
 | Core insertion delay from the PLL | at most 595 ps | 558.2 ps SS, 447.3 ps TT, 384.4 ps FF, flat | own check, top-17 trial and slice-12 |
 | Core clock skew | at most 100 ps | 132.2 ps SS, 132.9 ps TT, 133.0 ps FF, flat | own check, top-17 trial and slice-12 |
 | Flat setup / hold, func | 0 / 0 | -91.1 ps SS / -11.5 ps SS, -28.1 ps FF | own check, top-17 trial and slice-12 |
