@@ -296,10 +296,16 @@ ps. Insertion passes with 37 ps to spare.
 * The ECO stage has not completed a run. Its router starts with a full
   pass over the die, and a DRT-1231 restart costs another, so a stage that
   repairs a thousand hold endpoints takes as long as the route itself.
-* Hold must be repaired before the detailed route. At global route the
-  repair stopped with RSZ-0064 after 71 buffers (make) and 8 (trial),
-  whose reason was not traced.
-* The core clock's spread inside the spine (125 ps at SS, routed) and its
-  cause, the route's delay over the congested south-east.
+* Hold at global route: the stage now repairs it on a second route
+  (section 5). Why the repair on the first route's estimate stopped early
+  was not traced further than the unrouted repair buffers.
+* The core clock's spread inside the spine (132 ps flat, the spine 426 to
+  558 ps at SS) and its cause, the route's delay over the congested
+  south-east. Not yet tried: clock nets kept to M5 to M7, read leaf by
+  leaf at global route.
+* The NoC pin noc_in_data[166] against the supply straps at the south
+  edge, and NoC data nets shorted to the south slices' obstructions.
+* Setup through the program ROM's logic (-91.1 ps) and slew on its long
+  repair-buffer nets.
 * No top has been signed off since top-12. The flow's own detailed route
   of the current setting has not been run.
