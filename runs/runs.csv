@@ -41,3 +41,7 @@ top-18b,eri_cluster,6_1_groute,85963,409.4 x 336.7,,-114.3,-7305.8,-58.9,0,not r
 top-18c,eri_cluster,6_1_groute,87849,409.4 x 336.7,,-14.2,-70.0,-8.6,8,not routed,probe of the whole global-route stage from top-17's tree database with clock nets on M5 to M7 (top-17c: -38.4 / -15.3 ps overflow 1); overflow over the register file; taken (468c56e)
 top-18,eri_cluster,6_1_groute,88051,409.4 x 336.7,,-39.1,-551.4,-53.3,20,not routed,make from the floorplan on commit 468c56e (slices closed below M6 with M8 on top; south pins out of the crossing channels; clock nets M5 to M7); first route -291.7 / -126.7 ps overflow 0; hold repair stopped after 75 buffers (RSZ-0064); spine clock 430.9 to 550.2 ps SS; overflow over the register file
 top-18 route,eri_cluster,6_route (stopped),88051,409.4 x 336.7,,not read,not read,not read,20,252,detailed route of top-18's global route on eleven threads ended with the session in pass 4 (passes 0 to 3: 40773 / 6661 / 5129 / 252 violations; top-16b 40952 / 6863 / 5152 / 387); 7 violations over the slices after pass 1 and none after pass 3; no routed database written
+top-19 route,eri_cluster,6_route,88051,409.4 x 336.7,,not read,not read,not read,20,19,make continued top-18 on commit 7fd6849 (flow of 468c56e): five detailed-route passes 40773 / 6661 / 5129 / 252 / 19 in 2 h 12 min on fourteen threads with a 35.8 GB peak; none over a slice; ten over the register file (x 220 to 240 um y 60 to 80 um)
+top-19a,eri_cluster,6_1_groute,86401,409.4 x 336.7,,-88.4,-4696.3,-51.3,not read,not routed,probe of a clock balance at global route from top-18's tree database: delay pads in front of early leaves written into the database; 531 pads in three rounds; figures after the balance; the repair after it stopped with EST-0104; not taken
+top-19b,eri_cluster,6_1_groute,86354,409.4 x 336.7,,-256.3,-12281.4,-110.3,not read,not routed,probe as top-19a with the pads behind the leaves' drivers: 484 pads; every leaf under the 560 ps cap within 480.0 to 560.0 ps; unpadded leaves unchanged; eleven main-tree leaves and one word gate's leaves at 572 to 612 ps set the figures; stopped in the repair to start top-19c
+top-19 eco,eri_cluster,6_eco,91145,409.4 x 336.7,,-31.5,-94.7,-8.8,not read,1500,ECO stage on top-19's route (make top-eco): before -39.5 / -460.9 / -72.2 ps with 553 slew violators; 2342 hold buffers for 1576 endpoints; router stopped once with DRT-1231 and ran again (passes 10937 / 3018 / 2748 / 1706 / 1500); after: 9 setup and 11 hold violators and 412 slew; at least 1078 violations over the register file; final stage and sign-off not run

@@ -1,0 +1,150 @@
+=============================================================================
+Run top-19: detailed route and ECO of top-18, clock balance at global route
+=============================================================================
+
+1. Detailed route
+=================
+
+make routed top-18's global-route database in detail on commit 7fd6849,
+whose flow is that of commit 468c56e (``make top-route``, the router on
+fourteen threads, nothing else beside it for its first three passes). It
+ran five passes as the flow sets (``-droute_end_iter 4``) in 2 h 12 min
+with a peak of 35.8 GB, and wrote the routed database::
+
+    [INFO DRT-0199]   Number of violations = 19.
+    [INFO DRT-0267] cpu time = 21:57:12, elapsed time = 02:11:44, memory = 30680.79 (MB), peak = 35771.18 (MB)
+
+The router is deterministic at a fixed thread count: passes 0 to 3 gave
+exactly top-18's counts.
+
+=============  =================  ==================
+Pass           top-16b (trial)    top-19
+=============  =================  ==================
+0              40,952             40,773
+1              6,863              6,661
+2              5,152              5,129
+3              387                252
+4              49                 19
+=============  =================  ==================
+
+The nineteen left are ten spacing faults, four shorts, three rechecks and
+two cut spacing faults, on M2 to M6. Ten lie in one window over the
+register file (x 220 to 240 um, y 60 to 80 um) and none over a slice.
+
+2. ECO
+======
+
+The ECO stage then ran on the routed database (``make top-eco``, fourteen
+threads). It read the routed top at -39.5 ps setup and -72.2 ps hold with
+extracted parasitics, 767 hold violators and 553 pins over the slew
+limit. The hold repair, with scan enable freed, found 1,576 endpoints and
+inserted 2,342 hold buffers::
+
+    [INFO RSZ-0046] Found 1576 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2342 hold buffers.
+
+Its router stopped after two passes on a pin that the repair had not
+touched, as in top-17, and the stage removed that net's wire and routed
+again (DRT-1231 on u_dispatch.preload_scale[5] scan enable). The second
+run's five passes left 1,500 violations, which the stage writes into its
+database as the flow allows (``ECO_ALLOW_VIOLATIONS``), with the summary
+marked failed.
+
+=====================  ==========  ==========
+Figure                 Before      After
+=====================  ==========  ==========
+Setup WNS / TNS (SS)   -39.5 /     -31.5 /
+                       -460.9 ps   -94.7 ps
+Hold WNS (FF)          -72.2 ps    -8.8 ps
+Setup / hold violators 21 / 767    9 / 11
+Slew violators         553         412
+Cells                  88,051      91,145
+Router violations      19          1,500
+=====================  ==========  ==========
+
+The router's passes were 9,444 and 1,561 in the first run, and 10,937,
+3,018, 2,748, 1,706 and 1,500 in the second. Of the 1,500, 1,113 are on M1
+and M2 (spacing, shorts and end-of-line keep-outs), and at least 1,078
+lie in the register file's windows (x 200 to 260 um, y 60 to 120 um).
+The hold buffers' positions were not read, so that they crowd the file is
+inferred from their number and these windows, not shown. The need for
+them is the clock: at top-18's global route the worst hold path was a
+scan path between two of the file's words whose gates arrive 121 ps
+apart at FF. The ECO's timing is close, but its routing is far from the
+route stage's 19 violations. Neither the final stage nor sign-off ran on
+it in this session.
+
+3. Clock balance at global route
+================================
+
+At top-18's global route the spine's clock spread from 431 to 550 ps at SS
+after repair, and both setup misses of the stage rest on it: the worst,
+rr_insn[16] to operand_c[18] (-39.1 ps), launches at 504.7 ps and
+captures at 422.4 ps, and the next one, in the collector, launches at
+565.5 ps and captures at 434.2 ps. A probe script (not in the flow)
+repeated the stage from make's top-18 tree database with a clock balance
+after the first route: every leaf of the core clock, that is every tree
+buffer or clock gate that drives spine registers and every trunk repeater
+that drives a slice's clock pin (with the slice's own tree from its
+Liberty, 218.4 to 267.1 ps), is read at SS on the route's parasitics, and
+early leaves get delay buffers until their earliest register lies within
+a window of 80 ps below the latest leaf, taken at most at 560 ps. The
+probe went through four versions:
+
+==========================================  ================================
+Version                                     Result
+==========================================  ================================
+1: pads put in front of the leaf with the   crashed in the legalizer inside
+resizer's insert_buffer                     insert_buffer (SIGFPE, no grid
+                                            before a detailed_placement)
+2: pads in front of the leaf written into   939 pads in two rounds (531 with
+the database, incremental route             padding shared as in 3); the
+                                            leaf's input net is routed again,
+                                            and the arrivals of its other
+                                            loads moved by up to 56 ps either
+                                            way; the repair after it stopped
+                                            with EST-0104
+3: pads behind the leaf's driver, the       484 pads in three rounds;
+driver and every other cell locked, one     unpadded leaves keep their
+padding for all loads of a buffer where     arrival to the 0.1 ps; window
+they all need it                            met below the cap (480.0 to
+                                            560.0 ps)
+==========================================  ================================
+
+The rounds of version 3:
+
+=====  ===========  ==========  ==================  ====
+Round  Earliest ps  Latest ps   Leaves below floor  Pads
+=====  ===========  ==========  ==================  ====
+0      427.1        602.3       713                 0
+1      463.3        602.3       100                 387
+2      479.0        612.5       3                   481
+3      480.0        612.5       0                   484
+=====  ===========  ==========  ==================  ====
+
+EST-0104 ("inconsistent parasitics state") comes from the estimator's
+list of nets edited outside the resizer. A slice probe showed that an
+``estimate_parasitics -placement`` before the route's own estimate empties
+it, after which repair_design runs; without it repair_design stopped. The
+resizer's insert_buffer avoids the list but routes each pad on its own and
+took over 45 minutes without finishing the first round on the top.
+
+Version 3 leaves the leaves above the cap as they are, and they set the
+stage's figures after the balance (-256.3 ps setup, -110.3 ps hold,
+against -291.7 / -126.7 ps at the first route): eleven main-tree leaves
+over the east of the register file (x 221 to 260 um, y 84 to 125 um) at
+572 to 602 ps, and one word gate's four leaves (register[44]), which rose
+from 561 to 575 ps to 568 to 612 ps in the second round without a pad of
+their own. The cause of that rise was not traced.
+In version 2 the same main-tree leaves fell to 537 to 549 ps when their
+input nets were routed again, so their lateness is the route of their
+tree nets and not the tree.
+
+A fourth version routed the tree nets of the leaves above the cap again
+before any pad went in (13 nets, from each leaf up to three levels of the
+tree, each marked for the incremental route by taking one load pin off
+and putting it back). Their arrivals did not change to the 0.1 ps, and
+the rounds after it gave version 3's figures exactly (484 pads, 480.0 to
+560.0 ps under the cap, the same leaves above it). Either the marking
+does not reach the incremental router or the router finds the same
+routes in the same congestion; which of the two was not checked.

@@ -23,7 +23,8 @@ repeated by slice-12, and the top figures from run top-12 on the RTL of
 3632c12 and the flow of commit 2ba3e2b, unless a row names another run
 (records in `runs/`; top-15 and top-16 are built on commit afc074b, and
 top-16b and top-17 on the flow of commit 2b398e7, with the route stage's
-trial setting that b14f950 took in, and top-18 on commit 468c56e).
+trial setting that b14f950 took in, and top-18 and top-19 on the flow of
+commit 468c56e).
 RTL freeze was declared on 3632c12 after the first full pass
 (specification, section 7). Three RTL changes have been made since, each
 for a reason that the specification gives. The outbound crossing's
@@ -79,6 +80,22 @@ pass: after passes 1 to 3 it left 6,661, 5,129 and 252 violations
 (top-16b: 6,863, 5,152 and 387), after pass 1 only seven of them over
 the slices and after pass 3 none, where top-17's trial kept 18 shorts.
 
+Run top-19 (runs/top_nineteen.rst) routed top-18's global route in
+detail with make on commit 7fd6849: five passes left 19 violations (none
+over a slice, ten over the register file), against 49 in the top-16b
+trial, in 2 h 12 min with a peak of 35.8 GB. The ECO stage then ran to
+its end for the first time: from -39.5 ps setup and -72.2 ps hold on the
+extracted route to -31.5 ps and -8.8 ps (9 and 11 endpoints), with 2,342
+hold buffers, but its router left 1,500 violations, most of them on M1
+and M2 over the register file, where the word gates' clock skew calls
+for those buffers. Neither the final stage nor sign-off ran on it.
+A probe of a clock balance at global route, with delay pads behind the
+drivers of early clock leaves, brought every leaf under a 560 ps cap into
+an 80 ps window (480.0 to 560.0 ps), but eleven main-tree leaves over the
+east of the register file and one word gate's leaves stay at 572 to
+612 ps, where their tree nets' first route puts them. It is not in the
+flow.
+
 Closed: specification, interface and review table; bit-exact reference
 model; full RTL of both levels; testbench (12 runs) with the throughput goal
 met; coverage bench with 100% of lines and branches, run in CI; mutants
@@ -95,9 +112,9 @@ Open (each with its figure and cause in `signoff/pending`):
   trial, 44 in sign-off's routing check, 18 of them NoC data nets shorted
   to the south slices' obstructions and one NoC pin against the supply
   straps at the south edge. Both causes are fixed in the flow since
-  top-18, whose detailed route left 252 violations after pass 3, none
-  over the slices, and was ended with the session in pass 4; the ECO stage
-  has not completed a run.
+  top-18, whose detailed route left 19 violations after its five passes
+  (top-19), none over the slices; the ECO stage's hold buffers took
+  that to 1,500, mostly on M1 and M2 over the register file.
 - Top timing: setup -91.1 ps at SS (the program counter through the
   program ROM's logic, 47 ps of it clock skew) and hold -28.1 ps at FF
   (217 endpoints) on the trial database without ECO, with 553 pins over
@@ -128,7 +145,7 @@ Open (each with its figure and cause in `signoff/pending`):
 | Top sign-off | SIGNOFF PASS | FAIL, 18 groups pass (top-12); on the top-16b trial database without ECO, run without the bench groups, 14 pass and 4 more fail only on their removed pending rows | top-12, top-17 trial sign-off |
 | Top setup / hold at sign-off | 0 / 0 | -91.1 ps SS / -28.1 ps FF, without ECO (top-12: -37.9 / -20.9) | top-17 trial sign-off |
 | Top global-route overflow | 0 | 0 at the first route, 20 after repair over the register file (x 200 to 260 um, y 80 to 100 um) | top-18 |
-| Top router violations | 0 | 49 after five passes with the router setting of b14f950, 44 in sign-off's routing check (top-16b, top-17); 3,006 after four (top-15); 12,195 after three (top-12) | top-16b, top-17 trial sign-off |
+| Top router violations | 0 | 19 after the route stage's five passes (top-19); 49 after five passes with the router setting of b14f950, 44 in sign-off's routing check (top-16b, top-17); 12,195 after three (top-12) | top-19, top-16b, top-17 trial sign-off |
 | Top IR drop | 2.0% | 1.77% VDD, 1.58% VSS, 0.04% VDDPLL | top-17 trial sign-off |
 | IR drop, slice plus top | 3% | 2.35% VDD, 2.41% VSS, 0.04% VDDPLL | own check, top-17 trial sign-off and slice-12 |
 | Core insertion delay from the PLL | at most 595 ps | 558.2 ps SS, 447.3 ps TT, 384.4 ps FF, flat | own check, top-17 trial and slice-12 |
