@@ -45,3 +45,4 @@ top-19 route,eri_cluster,6_route,88051,409.4 x 336.7,,not read,not read,not read
 top-19a,eri_cluster,6_1_groute,86401,409.4 x 336.7,,-88.4,-4696.3,-51.3,not read,not routed,probe of a clock balance at global route from top-18's tree database: delay pads in front of early leaves written into the database; 531 pads in three rounds; figures after the balance; the repair after it stopped with EST-0104; not taken
 top-19b,eri_cluster,6_1_groute,86354,409.4 x 336.7,,-256.3,-12281.4,-110.3,not read,not routed,probe as top-19a with the pads behind the leaves' drivers: 484 pads; every leaf under the 560 ps cap within 480.0 to 560.0 ps; unpadded leaves unchanged; eleven main-tree leaves and one word gate's leaves at 572 to 612 ps set the figures; stopped in the repair to start top-19c
 top-19 eco,eri_cluster,6_eco,91145,409.4 x 336.7,,-31.5,-94.7,-8.8,not read,1500,ECO stage on top-19's route (make top-eco): before -39.5 / -460.9 / -72.2 ps with 553 slew violators; 2342 hold buffers for 1576 endpoints; router stopped once with DRT-1231 and ran again (passes 10937 / 3018 / 2748 / 1706 / 1500); after: 9 setup and 11 hold violators and 412 slew; at least 1078 violations over the register file; final stage and sign-off not run
+top-19c,eri_cluster,6_1_groute (stopped),86354,409.4 x 336.7,,-256.3,-12281.4,-110.3,not read,not routed,probe as top-19b with the late leaves' tree nets routed again first (13 nets; arrivals unchanged) and the repairs inside an incremental route; repair_design had not reported its first iteration after 66 minutes; stopped with the session; figures after the balance

@@ -148,3 +148,30 @@ the rounds after it gave version 3's figures exactly (484 pads, 480.0 to
 560.0 ps under the cap, the same leaves above it). Either the marking
 does not reach the incremental router or the router finds the same
 routes in the same congestion; which of the two was not checked.
+
+The fourth version also ran the stage's repairs inside an incremental
+route (``global_route -start_incremental`` before repair_design and the
+setup repair, ``-end_incremental`` after), so that the balanced tree's
+routes would be kept. repair_design then routes every net it changes at
+once, and after 66 minutes it had not reported its first iteration::
+
+    Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+            0 |     +0.0% |       0 |       0 |             0 |     82121
+
+The probe was stopped there with the session (top-19c, no figures after
+repair). Repairs under an incremental route need another order, for
+example the pads after the repairs, before they can be judged.
+
+4. Next
+=======
+
+The clock is now the cause of the remaining classes: the hold buffers
+that the ECO puts over the register file, the setup misses at global
+route and the flat skew. The balance probe shows that pads behind the
+leaf drivers hold the early leaves in a window without moving the
+others. The late leaves, eleven main-tree leaves and a few word gates'
+leaves at 570 to 612 ps over the east of the register file, are still
+set by the first route of their tree nets, and the incremental route did
+not move them. A tree whose upper levels avoid that region, or a spine
+tree split by region and balanced on the trunk, is the next trial, judged
+with this balance at global route.
