@@ -23,6 +23,13 @@ $(TOP_BUILD)/%: export GROUTE_ITERATIONS := 15
 $(TOP_BUILD)/%: export GROUTE_REGION_ADJUSTMENTS := M2 0.5 M3 0.5 M4 0.4
 $(TOP_BUILD)/%: export DROUTE_ITERATIONS := 4
 
+# Clock balance at global route: window and cap in ps, rounds. The window
+# keeps 20 ps of the 100 ps skew limit for the detailed route and the
+# corners, and the cap keeps the latest leaf 35 ps under the 595 ps limit
+# on insertion delay, about what the routed top read above its global
+# route (top-17: spine 516 ps at global route, 558 ps routed).
+$(TOP_BUILD)/%: export CLOCK_BALANCE := 80 560 3
+
 # final
 $(TOP_BUILD)/%: export FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
                                      DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
@@ -49,8 +56,9 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.stamp
 # Routing
 # -----------------------------------------------------------------------------
 
-$(TOP_BUILD)/6_1_groute.stamp: $(TOP_BUILD)/5_cts.odb flow/top/route.tcl $(TOP_SDC) $(TOP_BACKEND) FORCE
-	@$(call update_stamp,$(GROUTE_ITERATIONS) $(GROUTE_REGION_ADJUSTMENTS))
+$(TOP_BUILD)/6_1_groute.stamp: $(TOP_BUILD)/5_cts.odb flow/top/route.tcl flow/top/clock_balance.tcl \
+                               $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_BACKEND) FORCE
+	@$(call update_stamp,$(GROUTE_ITERATIONS) $(GROUTE_REGION_ADJUSTMENTS) $(CLOCK_BALANCE))
 
 $(TOP_BUILD)/6_1_groute.odb: export ROUTE_STEP := global
 $(TOP_BUILD)/6_1_groute.odb: $(TOP_BUILD)/6_1_groute.stamp

@@ -51,6 +51,20 @@ proc cell_box {insts} {
                [expr {([lindex $xs $high] + $margin) / $dbu}] [expr {([lindex $ys $high] + $margin) / $dbu}]]
 }
 
+# Overflow in a congestion report, which the router writes only where
+# congestion is left
+proc overflow_of {report} {
+  set overflow 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    foreach {all count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+      incr overflow $count
+    }
+    close $handle
+  }
+  return $overflow
+}
+
 proc stage_figures {stage} {
   set line [format "%-12s wns %7.1f  tns %10.1f  hold %7.1f  (ps)  cells %d" $stage \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
@@ -172,6 +186,23 @@ if {$step eq "global"} {
   }
 
   # ---------------------------------------------------------------------------
+  # Clock nets and clock balance
+  # ---------------------------------------------------------------------------
+
+  # The tree stage balances the core clock on estimated wires. Routed with
+  # the signals, the spine's leaves spread from 427 to 602 ps at SS (top-18).
+  # Clock nets are therefore routed again on their own after every full
+  # route, and early leaves get delay pads behind their driver up to the
+  # window below the latest leaf, taken at most at the cap.
+  source flow/top/clock_balance.tcl
+  set clock_nets [reroute_clock_nets $reports/groute_clock_congestion.rpt]
+  lappend figures "" "[stage_figures 6_1_clock]  clock nets routed again $clock_nets  overflow [overflow_of $reports/groute_clock_congestion.rpt]"
+  lassign $::env(CLOCK_BALANCE) window cap rounds
+  set pads [balance_clock [expr {$window * 1e-12}] [expr {$cap * 1e-12}] $rounds \
+    $::env(CTS_ROOT_BUFFER) $reports/groute_clock_balance.txt]
+  lappend figures "[stage_figures 6_1_balanced]  pads $pads"
+
+  # ---------------------------------------------------------------------------
   # Repair at global route
   # ---------------------------------------------------------------------------
 
@@ -189,8 +220,8 @@ if {$step eq "global"} {
   global_route -allow_congestion \
     -congestion_iterations $::env(GROUTE_ITERATIONS) \
     -congestion_report_file $reports/groute_setup_congestion.rpt
-  estimate_parasitics -global_routing
-  lappend figures "" [stage_figures 6_1_setup]
+  reroute_clock_nets $reports/groute_setup_clock_congestion.rpt
+  lappend figures "" "[stage_figures 6_1_setup]  overflow [overflow_of $reports/groute_setup_clock_congestion.rpt]"
 
   # Hold is repaired on a route of every net. On the first route's estimate,
   # with the repair's new buffers unrouted, it stopped at -18.9 ps after 71
@@ -206,17 +237,8 @@ if {$step eq "global"} {
     -congestion_iterations $::env(GROUTE_ITERATIONS) \
     -congestion_report_file $reports/groute_repair_congestion.rpt
 
-  # The router writes its report only where congestion is left.
-  set overflow 0
-  if {[file exists $reports/groute_repair_congestion.rpt]} {
-    set handle [open $reports/groute_repair_congestion.rpt]
-    foreach {all count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
-      incr overflow $count
-    }
-    close $handle
-  }
-  estimate_parasitics -global_routing
-  lappend figures "" "[stage_figures 6_1_repaired]  overflow $overflow"
+  reroute_clock_nets $reports/groute_repair_clock_congestion.rpt
+  lappend figures "" "[stage_figures 6_1_repaired]  overflow [overflow_of $reports/groute_repair_clock_congestion.rpt]"
 
 
   # ---------------------------------------------------------------------------
