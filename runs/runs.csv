@@ -46,3 +46,5 @@ top-19a,eri_cluster,6_1_groute,86401,409.4 x 336.7,,-88.4,-4696.3,-51.3,not read
 top-19b,eri_cluster,6_1_groute,86354,409.4 x 336.7,,-256.3,-12281.4,-110.3,not read,not routed,probe as top-19a with the pads behind the leaves' drivers: 484 pads; every leaf under the 560 ps cap within 480.0 to 560.0 ps; unpadded leaves unchanged; eleven main-tree leaves and one word gate's leaves at 572 to 612 ps set the figures; stopped in the repair to start top-19c
 top-19 eco,eri_cluster,6_eco,91145,409.4 x 336.7,,-31.5,-94.7,-8.8,not read,1500,ECO stage on top-19's route (make top-eco): before -39.5 / -460.9 / -72.2 ps with 553 slew violators; 2342 hold buffers for 1576 endpoints; router stopped once with DRT-1231 and ran again (passes 10937 / 3018 / 2748 / 1706 / 1500); after: 9 setup and 11 hold violators and 412 slew; at least 1078 violations over the register file; final stage and sign-off not run
 top-19c,eri_cluster,6_1_groute (stopped),86354,409.4 x 336.7,,-256.3,-12281.4,-110.3,not read,not routed,probe as top-19b with the late leaves' tree nets routed again first (13 nets; arrivals unchanged) and the repairs inside an incremental route; repair_design had not reported its first iteration after 66 minutes; stopped with the session; figures after the balance
+top-19 sign-off,eri_cluster,7_final,91145,408.1 x 336.7,,-31.5,-94.7,-8.8,not read,35,make top-final top-gds on top-19's ECO database then signoff run (85 min): 23 groups pass (ir 1.56% VDD; power 345.5 mW; size; bench; coverage; mutants); open routing (35 violations with 5 shorts in the register file window x 228 to 235 um y 78 to 84 um) drc (9 markers in 3 rules there) lvs (4 shorts) slack (setup -31.5 ps SS; hold -8.8 ps FF) clocks (pin slew 134.0 ps TT on 113 pins) electrical (342 pins over 320 ps at SS); record off; flat timing -38.0 ps setup SS into a slice and -33.6 ps hold FF out of a slice
+top-20,eri_cluster,6_1_groute,87340,408.1 x 336.7,,-29.6,-120.4,-25.4,0,not routed,make from the tree stage on commit e38cebc: every clock tree net routed again on its own after each full route (first route core leaves 427.1 to 602.3 ps at SS became 432.0 to 506.2 ps; no delay pad needed); 870 hold buffers at global route; stage in 30 min

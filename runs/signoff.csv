@@ -12,7 +12,7 @@ eri_cluster,max_delays_ns,1
 eri_cluster,period_ns,10
 eri_cluster,power_mw,345.323
 eri_cluster,setup_slack_ns,-0.037861
-eri_cluster,synth_cells,72767
+eri_cluster,synth_cells,71005
 eri_cluster,timed_endpoints,112523
 eri_cluster,wire_length_um,815483
 eri_slice,bench_fma_units,1

@@ -162,7 +162,75 @@ The probe was stopped there with the session (top-19c, no figures after
 repair). Repairs under an incremental route need another order, for
 example the pads after the repairs, before they can be judged.
 
-4. Next
+4. Final stage and sign-off
+===========================
+
+In the next session the ECO's database went through the final stage and
+GDS (``make top-final top-gds``, four threads, three minutes) and the
+sign-off command on the cluster's configuration (``signoff run
+signoff/eri_cluster.toml -j 4``, 85 minutes, on the slice-12 sign-off
+report). This is the first full sign-off of a top that has passed the ECO
+stage, bench, coverage and mutants included::
+
+    SIGNOFF FAIL eri_cluster (not signed off): 23 passed; failed: record;
+    open: routing, drc, lvs, slack, clocks, electrical
+
+The open groups and their figures:
+
+===========  ==============================================================
+Group        Figure
+===========  ==============================================================
+routing      35 violations in sign-off's own check (the router counted
+             1,500), nearly all in one window over the register file
+             (x 228 to 235 um, y 78 to 84 um), with 5 shorts on M4 to M6
+drc          9 markers in 3 rules (M4.S.2, V4.S.1-2-3, V6.S.1-2-3) at
+             (230.9, 79.1) and (234.1, 83.2) um, the same window
+lvs          4 shorts, between the register file's gate clock nets and
+             signal nets in that window
+slack        setup -31.5 ps at SS in func (9 endpoints, wr_side[5] to
+             operand_c[18]); hold -8.8 ps at FF in every mode (11
+             endpoints, register[49].value[19] to file_value[19])
+clocks       clock pin slew 134.0 ps at TT on 113 of 17,873 pins, against
+             60 ps, in the register file
+electrical   342 pins over the 320 ps slew limit at SS, worst 560 ps
+record       synth_cells, wire_length_um and excepted_endpoints off the
+             figures recorded before the register file's read sets
+===========  ==============================================================
+
+The groups that passed include ir (VDD 1.56%, VSS 1.53%, VDDPLL 0.04%
+against 2%), power (345.5 mW at TT on the workload, 327.3 mW of it in the
+SRAMs), size (die 137,414 um^2 against 137,851), crossings, equivalence,
+gate simulation, bench, coverage and mutants. The record group's figures
+follow the RTL change and this database, and are to be recorded again
+from the database that is signed off.
+
+The project's own checks ran on the same final files with slice-12's
+(``make flat-timing check-clock-tree check-ir check-slvt``):
+
+=================================  ==========================================
+Check                              Figure
+=================================  ==========================================
+Flat setup, func                   -38.0 ps at SS, scan_in[5] into the first
+                                   scan flop of u_slice_sw; -31.5 ps inside
+                                   the top
+Flat hold                          -16.6 ps at SS, -18.7 ps at TT and
+                                   -33.6 ps at FF, every mode, out of a slice
+                                   (u_slice_ne res_data[23] to the collector)
+Insertion delay, registers         612.7 ps at SS, 496.6 ps at TT, 431.9 ps
+                                   at FF (at most 595 ps)
+Skew                               190.2 ps at SS, 185.3 ps at TT, 183.0 ps
+                                   at FF (at most 100 ps)
+IR drop, slice plus top            2.13% VDD, 2.36% VSS (at most 3%)
+SLVT share                         3.1% of the whole cluster
+=================================  ==========================================
+
+The worst flat hold path shows the skew at work: at FF the slice's
+register is clocked at 249.8 ps and the collector's at 411.6 ps. Over the
+corners the spine spreads from 248.8 ps (the table read registers) to
+431.9 ps (u_dispatch.u_engine.id_select[99], in the register file) at FF,
+while the slices lie at 284 to 352 ps.
+
+5. Next
 =======
 
 The clock is now the cause of the remaining classes: the hold buffers
