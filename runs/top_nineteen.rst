@@ -205,7 +205,8 @@ follow the RTL change and this database, and are to be recorded again
 from the database that is signed off.
 
 The project's own checks ran on the same final files with slice-12's
-(``make flat-timing check-clock-tree check-ir check-slvt``):
+(``make flat-timing check-clock-tree check-ir check-slvt check-latency
+check-reset check-scan``):
 
 =================================  ==========================================
 Check                              Figure
@@ -222,13 +223,49 @@ Skew                               190.2 ps at SS, 185.3 ps at TT, 183.0 ps
                                    at FF (at most 100 ps)
 IR drop, slice plus top            2.13% VDD, 2.36% VSS (at most 3%)
 SLVT share                         3.1% of the whole cluster
+Record and result latency          1 and 4 cycles (at most 3 and 4)
+Four-state reset (Icarus)          no unknown control output after reset
+Scan shift                         20 chains shifted through, lengths as
+                                   traced (1,954 a slice chain; 16,491,
+                                   1,263, 92 and 27 in the spine)
 =================================  ==========================================
+
+The flat timing report (``make flat-timing``, three corners, every
+mode) begins::
+
+    Flat timing, worst setup / hold slack in ps (- where no path is timed)
+
+                          all   into a slice out of a slice inside a slice       top only slice to slice      crossings
+                setup    hold  setup    hold  setup    hold  setup    hold  setup    hold  setup    hold  setup    hold
+    func SS     -38.0   -16.6  -38.0   142.3   87.6   -16.6   41.8    23.5  -31.5    -5.4      -       -  463.2       -
+    func TT      82.1   -18.7   82.1    98.2  214.8   -18.7  377.6    17.8  169.2     9.1      -       -  639.2       -
+    func FF     158.0   -33.6  158.0    73.5  282.3   -33.6  521.5    10.4  228.7    -8.8      -       -  736.7       -
+    bypass SS    20.5   -16.6 4342.0   147.4 4463.0   -16.6 8791.8    23.5   20.5    -0.3      -       -  463.2       -
+    bypass TT   169.2   -18.7 4461.1   102.2 4589.8   -18.7 9127.6    17.8  169.2     9.1      -       -  639.2       -
+    bypass FF   228.7   -33.6 4536.3    76.9 4657.3   -33.6 9271.5    10.4  228.7    -8.8      -       -  736.7       -
+    shift SS    463.2   -16.6 4357.2   145.4 4447.8   -16.6 8791.8    23.5  463.2    -2.3      -       -  463.2       -
+    shift TT    639.2   -18.7 4495.5    81.0 4555.4   -18.7 9127.6    17.8  639.2     2.2      -       -  639.2       -
+    shift FF    736.7   -33.6 4586.4    39.7 4607.2   -33.6 9271.5    10.4  736.7    -8.8      -       -  736.7       -
+
+    Crossings are bounded by a maximum delay and carry no hold check.
+    Each path group, each slice and the worst paths are listed in paths.txt.
 
 The worst flat hold path shows the skew at work: at FF the slice's
 register is clocked at 249.8 ps and the collector's at 411.6 ps. Over the
 corners the spine spreads from 248.8 ps (the table read registers) to
 431.9 ps (u_dispatch.u_engine.id_select[99], in the register file) at FF,
 while the slices lie at 284 to 352 ps.
+
+The port budgets were read from the same flat timing (``make
+port-budgets``), as the slice's own input and output delays against the
+mean clock arrival at its registers, worst over the four instances.
+Every data input meets its present budget of 60% of the period in every
+mode (qin at most 414.0 ps and res_busy 449.8 ps at SS in func, against
+750 ps). The outputs need negative minimum delays, that is hold margin
+inside the slice: qin_busy -102.5 ps and res_data -71.8 ps at SS in func,
+because the spine's capture registers are clocked late. Scan inputs reach
+the slice at 994.4 ps in func, against 750 ps. The budgets are not yet
+set in the slice's constraints, since the next top's clock moves them.
 
 5. Next
 =======
