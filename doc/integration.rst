@@ -288,54 +288,41 @@ estimates where noted.
 10. Known misses
 ================
 
-The cluster misses the limits below. The slice (slice-11) misses none.
+The cluster misses the limits below on its latest signed-off database,
+run top-19 after its ECO, with slice-12. The slice misses none.
 
 ======================================= ================ ================================================ ===========================
 Figure                                  Limit            Measured                                         Run
 ======================================= ================ ================================================ ===========================
-Detailed-route violations               0                12,195 after three passes, 10,356 of them over   top-12, top-15
-                                                         the register file (x 160 to 260, y 60 to 100
-                                                         um), and 3,006 after four passes in top-15
-Shorts in the GDS                       0                370                                              top-12 sign-off
-Global-route overflow                   0                0 at the first route, 6 after repair at the      top-15
-                                                         south edge (1,070 in top-12)
-Setup at SS                             0                -37.9 ps, 10 endpoints from ``noc_in_valid``     top-12 sign-off
-Hold at FF and TT                       0                -20.9 ps and -11.4 ps, 29 endpoints at scan      top-12 sign-off
-                                                         inputs of the register file
-Flat setup at SS, func and bypass       0                -38.0 ps, 10 endpoints                           own check, top-12, slice-11
-Flat hold at SS and FF, func and bypass 0                -42.1 ps (197 endpoints) and -27.7 ps (451)      own check, top-12, slice-11
-Data pin slew at SS                     320 ps           444.8 ps, 79 pins                                top-12 sign-off
-Clock pin slew at TT                    60 ps            158.3 ps, 35 of 17,841 pins                      top-12 sign-off
-Core clock skew, flat                   100 ps           148.4 ps SS, 123.7 ps TT, 111.5 ps FF            own check, top-12, slice-11
-Static IR drop, top                     2.0%             3.48% VDD, 4.00% VSS (1.63% and 1.65% with the   top-12 sign-off
-                                                         present mesh, on a copy of top-12)
-Static IR drop, slice plus top          3%               4.1% VDD, 4.8% VSS (VDDPLL 0.3%)                 own check, top-12, slice-11
-Netlist against RTL                     equal            outbound crossing pointers in their old form     top-12 sign-off
-Slice abstract                          routed slice     placed and routed on the pre-route abstract      top-12 sign-off
+Routing violations (sign-off's check)   0                35, with 5 shorts on M4 to M6, in one window     top-19 sign-off
+                                                         over the register file (x 228 to 235, y 78 to
+                                                         84 um)
+DRC beyond a stock block's classes      none             9 markers in 3 rules in that window              top-19 sign-off
+Shorts in the GDS                       0                4                                                top-19 sign-off
+Setup at SS                             0                -31.5 ps, 9 endpoints in the root-weight unit    top-19 sign-off
+Hold at FF                              0                -8.8 ps, 11 endpoints in the register file       top-19 sign-off
+Data pin slew at SS                     320 ps           560 ps, 342 pins                                 top-19 sign-off
+Clock pin slew at TT                    60 ps            134.0 ps, 113 of 17,873 pins                     top-19 sign-off
+Flat setup at SS, func                  0                -38.0 ps, a scan input into u_slice_sw           own check, top-19, slice-12
+Flat hold at SS, TT and FF              0                -16.6, -18.7 and -33.6 ps, slice outputs to the  own check, top-19, slice-12
+                                                         collector
+Core insertion delay, flat              595 ps           612.7 ps SS                                      own check, top-19, slice-12
+Core clock skew, flat                   100 ps           190.2 ps SS, 185.3 ps TT, 183.0 ps FF            own check, top-19, slice-12
 ======================================= ================ ================================================ ===========================
 
-Two figures differ from the plan without missing a limit. The outline is
-409.4 x 336.7 um (top-12) against about 330 x 285 um, and with one FMA unit
-per slice the block completes 1.6 billion integral-roots per second, half
-the planned 3.2 billion.
+Two figures differ from the plan without missing a limit. The die is
+408.1 x 336.7 um against about 330 x 285 um, and with one FMA unit per
+slice the block completes 1.6 billion integral-roots per second, half the
+planned 3.2 billion.
 
-Most router violations and data pin slew misses, and every hold endpoint,
-lie in the root-weight unit's register file, whose cells fill 69% of the
-rows there. Each of its read ports now selects only among the registers
-that the program reads on it, which took the file's read cone from 4,667 to
-3,330 cells, and top-15, built with it, left 3,006 violations after four
-detailed-route passes, where top-12 stalled at 12,195 after three.
-The setup miss is the inbound beat register's load enable, which the RTL
-no longer has (it loads in every ``noc_clk`` cycle), but no routed layout
-carries that change yet. Run top-14 rebuilt the top on the current RTL
-with no global-route overflow, and its detailed route was stopped after two
-passes at 16,735 violations. Placing the register file's flops as an
-array, one word a row, took hold after global-route repair from -53.3 to
--20.2 ps but gave the router more violations (62,060 after the first pass),
-so the flow no longer does it. The skew comes from a trunk balanced to a
-slice abstract that gave the slice's tree as 298 ps against its routed
-224 to 261 ps. The IR drop is worst at the outbound crossing SRAMs at the
-south end, the farthest point from the bump rows. With the denser grid
-over them and the present M8 and M9 mesh, sign-off's IR check on a copy of
-top-12's database gave 1.63% on VDD and 1.65% on VSS, within 2.0%, but no
-top built with that mesh has reached sign-off yet.
+Every miss above but the scan input comes from one cause. The global
+router took the clock tree's nets together with the signals and led those
+over the root-weight unit's register file round its congestion, so the
+file's clock leaves arrived up to 100 ps late. The hold buffers that the
+skew called for went into the same region, where the router left its
+violations. The flow now routes the tree's nets again on their own after
+each global route (run top-20), which brought the spine's leaves at
+global route from 427 to 602 ps to 432 to 506 ps at SS. No database with
+that change has reached sign-off yet. The static IR drop is within its
+budgets (1.56% on VDD, 1.53% on VSS and 0.04% on VDDPLL at the top, 2.13%
+and 2.36% with the slice).
