@@ -94,4 +94,62 @@ The detailed route started from this database with no overflow.
 4. Detailed route
 =================
 
-Not finished when this record was written.
+make routed the stage's database in detail (``make top-route``, fourteen
+threads, five passes as before). It took 48 minutes with a peak of
+29.4 GB, where top-19 took 2 h 12 min and 35.8 GB::
+
+    [INFO DRT-0199]   Number of violations = 18.
+    [INFO DRT-0267] cpu time = 09:18:10, elapsed time = 00:48:04, memory = 23610.91 (MB), peak = 29369.71 (MB)
+
+=============  ==================  ==================
+Pass           top-19              top-20
+=============  ==================  ==================
+0              40,773              34,176
+1              6,661               5,241
+2              5,129               3,774
+3              252                 160
+4              19                  18
+=============  ==================  ==================
+
+The eighteen are end-of-line and spacing faults on M2 to M4 with no short,
+nine of them in one window south of the register file (x 180 to 200 um,
+y 40 to 60 um) and five at its west end (x 140 to 160 um, y 80 to
+100 um). None lies over a slice.
+
+5. ECO
+======
+
+The ECO stage then ran on the routed database (``make top-final``,
+fourteen threads). On its own extraction it read -19.5 ps setup and
+-54.5 ps hold, with 12 setup, 449 hold and 303 slew violators (top-19:
+-39.5 and -72.2 ps, 21, 767 and 553). The hold repair found 1,261
+endpoints and inserted 1,711 hold buffers (top-19: 1,576 and 2,342)::
+
+    6_eco before   wns   -19.5  tns      -88.1  hold   -54.5  (ps)  violators setup 12 hold 449 slew 303 cap 0
+    [INFO RSZ-0046] Found 1261 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1711 hold buffers.
+
+Its incremental detailed route then stopped three times with DRT-1231,
+each time on a flop pin of a net that the repair had not touched and
+after the stage had removed the previous one's wire, the last in the
+router's third pass, 35 minutes into the run::
+
+    [ERROR DRT-1231] Pin u_dispatch.u_engine.register\[52\].value\[10\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin u_dispatch.record\[1\].u_record.lanes\[193\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_dispatch.u_engine.side_value\[145\]$_DFF_P_/D does not have access point
+
+The stage gave up after its three attempts and wrote no database. Since
+every net of the routed top keeps its route guides (82,692 of 82,692
+nets with two pins or more in the routed database), the ECO now removes
+every signal wire after its repair and routes the whole top again along
+the guides, as the route stage did in 48 minutes.
+
+The repair's slew figures also differ from the extraction's: repair_design
+found 26 slew violations where the extracted timing lists 303, and warned
+that it had no estimated parasitics::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+It judges the nets by its own estimate, not by the extracted SPEF, so
+most of the slew misses over the register file are left to the router.
+This is not yet changed.
