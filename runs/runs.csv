@@ -48,3 +48,5 @@ top-19 eco,eri_cluster,6_eco,91145,409.4 x 336.7,,-31.5,-94.7,-8.8,not read,1500
 top-19c,eri_cluster,6_1_groute (stopped),86354,409.4 x 336.7,,-256.3,-12281.4,-110.3,not read,not routed,probe as top-19b with the late leaves' tree nets routed again first (13 nets; arrivals unchanged) and the repairs inside an incremental route; repair_design had not reported its first iteration after 66 minutes; stopped with the session; figures after the balance
 top-19 sign-off,eri_cluster,7_final,91145,408.1 x 336.7,,-31.5,-94.7,-8.8,not read,35,make top-final top-gds on top-19's ECO database then signoff run (85 min): 23 groups pass (ir 1.56% VDD; power 345.5 mW; size; bench; coverage; mutants); open routing (35 violations with 5 shorts in the register file window x 228 to 235 um y 78 to 84 um) drc (9 markers in 3 rules there) lvs (4 shorts) slack (setup -31.5 ps SS; hold -8.8 ps FF) clocks (pin slew 134.0 ps TT on 113 pins) electrical (342 pins over 320 ps at SS); record off; flat timing -38.0 ps setup SS into a slice and -33.6 ps hold FF out of a slice
 top-20,eri_cluster,6_1_groute,87340,408.1 x 336.7,,-29.6,-120.4,-25.4,0,not routed,make from the tree stage on commit e38cebc: every clock tree net routed again on its own after each full route (first route core leaves 427.1 to 602.3 ps at SS became 432.0 to 506.2 ps; no delay pad needed); 870 hold buffers at global route; stage in 30 min
+top-20 route,eri_cluster,6_route,87340,408.1 x 336.7,,not read,not read,not read,0,18,make top-route on commit e38cebc: five passes 34176 / 5241 / 3774 / 160 / 18 in 48 min on fourteen threads (peak 29.4 GB); no short; none over a slice
+top-20 eco,eri_cluster,6_eco (failed),89067,408.1 x 336.7,,-19.5,-88.1,-54.5,not read,not routed,ECO on top-20's route: before -19.5 / -54.5 ps with 12 setup 449 hold and 303 slew violators; 1711 hold buffers for 1261 endpoints; the incremental detailed route stopped three times with DRT-1231 on untouched flop pins and the stage wrote no database
