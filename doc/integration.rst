@@ -289,25 +289,24 @@ estimates where noted.
 ================
 
 The cluster misses the limits below on its latest signed-off database,
-run top-19 after its ECO, with slice-12. The slice misses none.
+run top-20 after its ECO, with slice-12. The slice misses none.
 
 ======================================= ================ ================================================ ===========================
 Figure                                  Limit            Measured                                         Run
 ======================================= ================ ================================================ ===========================
-Routing violations (sign-off's check)   0                35, with 5 shorts on M4 to M6, in one window     top-19 sign-off
-                                                         over the register file (x 228 to 235, y 78 to
-                                                         84 um)
-DRC beyond a stock block's classes      none             9 markers in 3 rules in that window              top-19 sign-off
-Shorts in the GDS                       0                4                                                top-19 sign-off
-Setup at SS                             0                -31.5 ps, 9 endpoints in the root-weight unit    top-19 sign-off
-Hold at FF                              0                -8.8 ps, 11 endpoints in the register file       top-19 sign-off
-Data pin slew at SS                     320 ps           560 ps, 342 pins                                 top-19 sign-off
-Clock pin slew at TT                    60 ps            134.0 ps, 113 of 17,873 pins                     top-19 sign-off
-Flat setup at SS, func                  0                -38.0 ps, a scan input into u_slice_sw           own check, top-19, slice-12
-Flat hold at SS, TT and FF              0                -16.6, -18.7 and -33.6 ps, slice outputs to the  own check, top-19, slice-12
+Routing violations (sign-off's check)   0                4, one of them a short on M2 at (224.5,          top-20 sign-off
+                                                         115.7) um
+Shorts in the GDS                       0                1, the same                                      top-20 sign-off
+Setup at SS                             0                -6.5 ps, 2 scan inputs timed in func             top-20 sign-off
+Hold at FF                              0                -3.9 ps, 12 endpoints                            top-20 sign-off
+Data pin slew at SS                     320 ps           413 ps, 173 pins, scan enable of the record      top-20 sign-off
+                                                         buffers
+Clock pin slew at TT                    60 ps            109.4 ps, 13 of 17,873 pins                      top-20 sign-off
+Flat setup at SS, func                  0                -136.7 ps, scan inputs into the south slices'    own check, top-20, slice-12
+                                                         first scan flops
+Flat hold at SS, TT and FF              0                -19.7, -24.7 and -28.7 ps, slice outputs to the  own check, top-20, slice-12
                                                          collector
-Core insertion delay, flat              595 ps           612.7 ps SS                                      own check, top-19, slice-12
-Core clock skew, flat                   100 ps           190.2 ps SS, 185.3 ps TT, 183.0 ps FF            own check, top-19, slice-12
+Core clock skew, flat                   100 ps           127.4 ps SS, 130.2 ps TT, 132.6 ps FF            own check, top-20, slice-12
 ======================================= ================ ================================================ ===========================
 
 Two figures differ from the plan without missing a limit. The die is
@@ -315,14 +314,14 @@ Two figures differ from the plan without missing a limit. The die is
 slice the block completes 1.6 billion integral-roots per second, half the
 planned 3.2 billion.
 
-Every miss above but the scan input comes from one cause. The global
-router took the clock tree's nets together with the signals and led those
-over the root-weight unit's register file round its congestion, so the
-file's clock leaves arrived up to 100 ps late. The hold buffers that the
-skew called for went into the same region, where the router left its
-violations. The flow now routes the tree's nets again on their own after
-each global route (run top-20), which brought the spine's leaves at
-global route from 427 to 602 ps to 432 to 506 ps at SS. No database with
-that change has reached sign-off yet. The static IR drop is within its
-budgets (1.56% on VDD, 1.53% on VSS and 0.04% on VDDPLL at the top, 2.13%
-and 2.36% with the slice).
+Up to run top-19 the global router took the clock tree's nets together
+with the signals and led those over the root-weight unit's register file
+round its congestion, so that the file's clock leaves arrived up to
+100 ps late, and the hold buffers for that skew crowded the same region.
+The flow now routes the tree's nets again on their own after each global
+route, which took the flat insertion delay from 612.7 to 565.6 ps at SS
+(limit 595 ps) and the skew from 190.2 to 127.4 ps. The remaining skew
+lies between the table read registers beside the PLL and the south end
+of the spine. DRC has no class beyond a stock block's, and the static IR
+drop is within its budgets (1.56% on VDD, 1.53% on VSS and 0.04% on
+VDDPLL at the top, 2.13% and 2.36% with the slice).

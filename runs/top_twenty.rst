@@ -153,3 +153,116 @@ that it had no estimated parasitics::
 It judges the nets by its own estimate, not by the extracted SPEF, so
 most of the slew misses over the register file are left to the router.
 This is not yet changed.
+
+6. ECO with the whole top routed again
+======================================
+
+make ran the ECO again with that change (commit be98338, ``make
+top-final top-gds``). Its repair was the first run's, cell for cell, and
+its router then routed all 84,419 signal nets along their guides in
+46 min 55 s with a peak of 32.3 GB, in one run without DRT-1231. The
+figures are the stage's own, on its extraction::
+
+    [INFO DRT-0199]   Number of violations = 4.
+    6_eco after    wns    -3.2  tns       -3.2  hold    -3.9  (ps)  violators setup 1 hold 11 slew 307 cap 0
+
+=====================  ==================  ==================
+Figure                 top-19 ECO          top-20 ECO
+=====================  ==================  ==================
+Before, setup / hold   -39.5 / -72.2 ps    -19.5 / -54.5 ps
+Hold buffers           2,342               1,711
+After, setup / TNS     -31.5 / -94.7 ps    -3.2 / -3.2 ps
+After, hold            -8.8 ps             -3.9 ps
+After, violators       9 setup, 11 hold    1 setup, 11 hold
+Slew violators after   412                 307
+Router violations      1,500               4 (one short on M2)
+Router passes          two runs, below     34,398 / 4,855 /
+                                           3,881 / 126 / 4
+=====================  ==================  ==================
+
+The router passes of top-19's ECO were 9,444 and 1,561 in its first run
+and 10,937, 3,018, 2,748, 1,706 and 1,500 in its second.
+
+7. Final stage, own checks and sign-off
+=======================================
+
+The final stage and GDS followed in the same make run (setup -3.2 ps,
+hold -3.9 ps on the final extraction). The flat clock check on the final
+netlists with slice-12's (``make check-clock-tree``):
+
+=================================  ==================  ==================
+Figure                             top-19              top-20
+=================================  ==================  ==================
+Insertion, registers, SS           612.7 ps            565.6 ps
+Insertion, registers, TT / FF      496.6 / 431.9 ps    450.8 / 387.4 ps
+Skew, SS / TT / FF                 190.2 / 185.3 /     127.4 / 130.2 /
+                                   183.0 ps            132.6 ps
+Spine at SS                        not read            438.2 to 565.6 ps
+Slices at SS                       not read            443.1 to 507.1 ps
+=================================  ==================  ==================
+
+The insertion delay now meets its limit of 595 ps at every corner. The
+skew is still over 100 ps: the earliest registers are the table read
+registers beside the PLL (438.2 ps at SS), the latest the dispatcher's
+return data (565.6 ps), so the spread is now between the north and the
+south of the spine rather than over the register file.
+
+The sign-off command ran on the final files (``signoff run
+signoff/eri_cluster.toml -j 12``):
+
+=============  ===========================  ===========================
+Group          top-19                       top-20
+=============  ===========================  ===========================
+slack          setup -31.5 ps SS (9),       setup -6.5 ps SS (2, scan
+               hold -8.8 ps FF (11)         inputs in func), hold
+                                            -3.9 ps FF (12)
+clocks         pin slew 134.0 ps TT on      pin slew 109.4 ps TT on 13
+               113 pins                     pins (table read registers)
+electrical     342 pins over 320 ps at SS,  173 pins at SS, worst
+               worst 560 ps                 413 ps (scan enable of the
+                                            record buffers)
+routing        35 violations, 5 shorts      4 violations, 1 short on M2
+drc            9 markers in 3 rules         none beyond a stock block's
+lvs            4 shorts                     1 short
+=============  ===========================  ===========================
+
+The run ended::
+
+    SIGNOFF FAIL eri_cluster (not signed off): 23 passed; failed: drc; open:
+    routing, lvs, slack, clocks, electrical, record
+
+The drc group fails only because nothing fails under its pending row any
+more, so the row is removed. The static IR drop is 1.56% on VDD, 1.53% on
+VSS and 0.04% on VDDPLL at the top, 2.13% and 2.36% with the slice, and
+the power 345.4 mW at TT on the workload. The record group differs only
+in excepted_endpoints (990 against the 948 recorded).
+
+Flat timing (``make flat-timing``) on the final files with slice-12's:
+
+==========================  ==================  ==================
+Figure                      top-19              top-20
+==========================  ==================  ==================
+Setup, func, SS             -38.0 ps            -136.7 ps
+Setup, func, top alone, SS  -31.5 ps            -3.2 ps
+Hold, SS / TT / FF          -16.6 / -18.7 /     -19.7 / -24.7 /
+                            -33.6 ps            -28.7 ps
+==========================  ==================  ==================
+
+Both flat setup misses are scan inputs timed in func, from the north
+pins into the first scan flop of a south slice's chain (top-20: scan_in[7]
+to u_slice_sw's u_qin.g_root[3].c00[79] SI, whose path inside the top
+is longer than in top-19). The hold misses run from slice outputs to the
+collector (u_slice_se res_data[6] to value_data[3][134] at FF). Neither
+was traced further in this run.
+
+8. Next
+=======
+
+* The scan inputs' func timing into the slices and the slice outputs'
+  hold at the collector: port budgets of the slice from this flat timing,
+  and the scan inputs' routes from the north pins.
+* Skew: the table read registers beside the PLL (438 ps at SS) against
+  the south end of the spine (566 ps).
+* Slew: the scan enable of the record buffers, and the ECO's slew repair,
+  which judges its own estimate rather than the extraction.
+* The ECO's one short, and the hold buffers' count (1,711).

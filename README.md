@@ -10,17 +10,18 @@ FMA units and accumulate the integrals in 64-bit fixed point. Results leave
 on a 128-bit stream. The block is built in ASAP7 for an 800 MHz core clock
 with 50 SRAMs, from SystemVerilog RTL through an own OpenROAD Tcl flow.
 
-![Routed cluster top, run top-19 after its ECO, signal layers M2 to M7](runs/pictures/eri_cluster_layout.png)
+![Routed cluster top, run top-20 after its ECO, signal layers M2 to M7](runs/pictures/eri_cluster_layout.png)
 
 ## Status
 
 The slice is **signed off**: slice-12, rebuilt by make from an empty build
 folder on the content of commit afc074b, gave SIGNOFF PASS in func, bypass
 and shift, with every flow figure equal to slice-11's. The cluster is **not
-signed off**. Its latest sign-off run, on run top-19's ECO database (flow
-of commit 468c56e), gave SIGNOFF FAIL with 23 groups passing and routing,
-DRC, LVS, slack, clocks and electrical open. Every open item is in
-`signoff/pending` with its figure, and each run has its record in `runs/`.
+signed off**. Its latest build, run top-20 on the flow of commit be98338
+(records in `runs/top_twenty.rst`), was made from the tree stage to GDS by
+make and judged by the sign-off command and the project's own checks.
+Every open item is in `signoff/pending` with its figure, and each run has
+its record in `runs/`.
 
 RTL freeze was declared on 3632c12 after the first full pass
 (specification, section 7). Three RTL changes have been made since, each
@@ -31,27 +32,27 @@ top-12's setup miss), and the register file's read ports cover only the
 registers that the program reads (top-15). Bench, coverage and mutants
 pass on the current RTL, and top-14 onwards are built on it.
 
-Run top-19 (runs/top_nineteen.rst) routed top-18's global route in detail
-(19 router violations after five passes) and took it through the ECO
-stage (-31.5 ps setup and -8.8 ps hold after 2,342 hold buffers, whose
-placement over the register file left 35 routing violations in
-sign-off's check, 9 DRC markers and 4 shorts there). Its final files pass
-the IR drop (1.56% VDD, 1.53% VSS, 0.04% VDDPLL at the top; 2.13% and
-2.36% with the slice), power, size and every functional group. Flat
-timing and the flat clock check on them miss: setup -38.0 ps at SS, hold
--33.6 ps at FF, insertion delay 612.7 ps and skew 190.2 ps at SS. The
-cause of the timing, skew and hold-buffer misses is one: the global router
-took the clock tree's nets together with the signals and led those over
-the register file round its congestion, by up to five times their pins'
-span, so the leaves there arrived up to 100 ps late.
+Up to top-19 (runs/top_nineteen.rst) one cause set most of the top's
+misses: the global router took the clock tree's nets together with the
+signals and led those over the register file round its congestion, so
+the leaves there arrived up to 100 ps late, and the ECO's hold buffers
+for that skew crowded the same region (top-19 after its ECO: -31.5 ps
+setup, 190.2 ps flat skew, 612.7 ps insertion, 35 routing violations).
+Since commit e38cebc every clock tree net is routed again on its own
+after each full global route, and since be98338 the ECO routes the whole
+top again along its guides, after its incremental route stopped three
+times on pin access. Top-20, built with both:
 
-Run top-20 (runs/top_twenty.rst, commit e38cebc) routes every clock tree
-net again on its own after each full global route, against the signals'
-finished routes. At the first route the spine's core leaves came from
-427.1 to 602.3 ps to 432.0 to 506.2 ps at SS, and hold from -126.7 to
--19.6 ps. After the stage's repairs it reads -29.6 ps setup and -25.4 ps
-hold with no overflow (top-18: -39.1 and -53.3 ps, 20 overflows). Its
-detailed route, ECO, final stage and sign-off are the next steps.
+| Figure | top-19 | top-20 |
+|---|---|---|
+| Core leaves at the first global route, SS | 427.1 to 602.3 ps | 432.0 to 506.2 ps |
+| Global route after repair, setup / hold / overflow | -39.1 / -53.3 ps / 20 (top-18) | -29.6 / -25.4 ps / 0 |
+| Detailed route, violations and time | 19 in 2 h 12 min | 18 in 48 min |
+| ECO hold buffers | 2,342 | 1,711 |
+| Sign-off setup / hold | -31.5 ps SS / -8.8 ps FF | -6.5 ps SS / -3.9 ps FF |
+| Sign-off routing violations / DRC / shorts | 35 / 9 markers / 4 | 4 / none / 1 |
+| Flat insertion delay, SS | 612.7 ps | 565.6 ps |
+| Flat skew, SS | 190.2 ps | 127.4 ps |
 
 Closed: specification, interface and review table; bit-exact reference
 model; full RTL of both levels; testbench (12 runs) with the throughput
@@ -59,23 +60,25 @@ goal met; coverage bench with 100% of lines and branches, run in CI;
 mutants above both bars; both levels with GDS, views and a whole sign-off
 run in func, bypass and shift; the slice's sign-off; the top's static IR
 drop and the IR split of slice plus top, power, size, structure, `rtl`,
-`crossings`, `macros`, equivalence and gate-level simulation (top-19
-sign-off); the SLVT share; the project's own checks on the final
-netlists, with their bad-input twins; the hand-off folder (`make
-handoff`) and the pin plan (`make pin-plan`).
+`crossings`, `macros` and equivalence; the core insertion delay; the SLVT
+share; the latency, four-state reset and scan checks on the final
+netlists (top-19), with their bad-input twins; the hand-off folder
+(`make handoff`) and the pin plan (`make pin-plan`).
 
 Open (each with its figure and cause in `signoff/pending`):
 
-- Top routing, DRC and LVS: 35 routing violations, 9 DRC markers and
-  4 shorts over the register file after top-19's ECO, whose hold buffers
-  went there (the route stage alone left 19 router violations).
-- Top timing: setup -31.5 ps at SS and hold -8.8 ps at FF after the ECO
-  (top-19), 342 pins over the 320 ps slew limit at SS and 113 clock pins
-  over 60 ps at TT, all in the register file region.
-- Core clock: insertion 612.7 ps at SS against 595 ps and skew 190.2 ps
-  against 100 ps, flat (top-19).
-- Flat timing across both levels: -38.0 ps setup at SS into a slice and
-  -33.6 ps hold at FF out of a slice (top-19).
+- Top timing: setup -6.5 ps at SS on two scan inputs timed in func, hold
+  -3.9 ps at FF on 12 endpoints, 173 pins over the 320 ps slew limit at
+  SS (scan enable of the record buffers) and 13 clock pins over 60 ps at
+  TT (top-20).
+- Core clock skew: 127.4 ps flat at SS against 100 ps, between the table
+  read registers beside the PLL and the south end of the spine (top-20).
+- Top routing and LVS: 4 routing violations in sign-off's check, one of
+  them a short on M2 that LVS also finds; DRC has no class beyond a stock
+  block's (top-20).
+- Flat timing across both levels: setup -136.7 ps at SS on scan inputs
+  into the south slices' first scan flops, timed in func, and hold
+  -28.7 ps at FF from slice outputs to the collector (top-20).
 - Port budgets of the slice from flat timing, and release 1.0.
 - Cell counts and die far above the plan (below).
 
@@ -84,10 +87,10 @@ The table gives the figures of the run that each row names.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Integral-roots per kcycle and FMA unit | at least 2000 | 2000 (FMA_UNITS = 1) | bench `workload` |
-| Testbench | every run passes | 12 of 12 runs, 17 of 17 items | top-19 sign-off |
-| Gate-level simulation, slice and top | every run from ones and three random starts | passes | slice-11, top-19 sign-off |
-| Coverage, lines and branches | 90% | 100% and 100%, cluster and slice | top-19, slice-11 sign-off |
-| Mutants caught, all and control | 85% and 70% | slice 29 of 30 and 18 of 20; cluster 28 of 30 and 18 of 20 | slice-11, top-19 sign-off |
+| Testbench | every run passes | 12 of 12 runs, 17 of 17 items | top-20 sign-off |
+| Gate-level simulation, slice and top | every run from ones and three random starts | passes | slice-11, top-20 sign-off |
+| Coverage, lines and branches | 90% | 100% and 100%, cluster and slice | top-20, slice-11 sign-off |
+| Mutants caught, all and control | 85% and 70% | slice 29 of 30 and 18 of 20; cluster 28 of 30 and 18 of 20 | slice-11, top-20 sign-off |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups | slice-11, slice-12 |
 | Slice setup / hold after routing | 0 / 0 | +13.4 ps SS / +10.4 ps FF | slice-11 |
 | Slice router violations | 0 | 0 | slice-11 |
@@ -95,24 +98,24 @@ The table gives the figures of the run that each row names.
 | Slice data pin slew at SS | 320 ps | 308.6 ps | slice-11 sign-off |
 | Slice IR drop | 1.0% | 0.57% VDD, 0.83% VSS | slice-11 sign-off |
 | Slice clock tree | 300 ps planned | 224 to 261 ps SS, skew 37 ps | slice-11 |
-| Top sign-off | SIGNOFF PASS | FAIL, 23 groups pass; open routing, drc, lvs, slack, clocks, electrical; record to renew | top-19 sign-off |
-| Top setup / hold at sign-off | 0 / 0 | -31.5 ps SS / -8.8 ps FF after the ECO | top-19 sign-off |
+| Top sign-off | SIGNOFF PASS | FAIL, 23 groups pass; open routing, lvs, slack, clocks, electrical, record; drc fails only on its removed pending row | top-20 sign-off |
+| Top setup / hold at sign-off | 0 / 0 | -6.5 ps SS / -3.9 ps FF after the ECO | top-20 sign-off |
 | Top global-route overflow | 0 | 0 after repair | top-20 |
-| Top router violations | 0 | 35 in sign-off's check after the ECO; 19 after the route stage's five passes | top-19 |
-| Top DRC / LVS | no class beyond a stock block's / no short | 9 markers in 3 rules / 4 shorts | top-19 sign-off |
-| Top clock pin slew at TT | 60 ps | 134.0 ps on 113 of 17,873 pins | top-19 sign-off |
-| Top data pin slew at SS | 320 ps | 560 ps on 342 pins | top-19 sign-off |
-| Top IR drop | 2.0% | 1.56% VDD, 1.53% VSS, 0.04% VDDPLL | top-19 sign-off |
-| IR drop, slice plus top | 3% | 2.13% VDD, 2.36% VSS, 0.04% VDDPLL | own check, top-19 and slice-12 sign-off |
-| Core insertion delay from the PLL | at most 595 ps | 612.7 ps SS, 496.6 ps TT, 431.9 ps FF, flat | own check, top-19 and slice-12 |
-| Core clock skew | at most 100 ps | 190.2 ps SS, 185.3 ps TT, 183.0 ps FF, flat | own check, top-19 and slice-12 |
-| Flat setup / hold, func | 0 / 0 | -38.0 ps SS / -16.6 ps SS, -33.6 ps FF | own check, top-19 and slice-12 |
-| Flat setup / hold, shift | 0 / 0 | +463.2 ps SS / -16.6 ps SS, -33.6 ps FF | own check, top-19 and slice-12 |
-| SLVT share of cells | at most 32% | 3.1% of the whole cluster (slice 3.1%, spine 3.0%) | own check, top-19 and slice-12 |
+| Top router violations | 0 | 4 in sign-off's check after the ECO; 18 after the route stage's five passes | top-20 |
+| Top DRC / LVS | no class beyond a stock block's / no short | none / 1 short | top-20 sign-off |
+| Top clock pin slew at TT | 60 ps | 109.4 ps on 13 of 17,873 pins | top-20 sign-off |
+| Top data pin slew at SS | 320 ps | 413 ps on 173 pins | top-20 sign-off |
+| Top IR drop | 2.0% | 1.56% VDD, 1.53% VSS, 0.04% VDDPLL | top-20 sign-off |
+| IR drop, slice plus top | 3% | 2.13% VDD, 2.36% VSS, 0.04% VDDPLL | own check, top-20 and slice-12 sign-off |
+| Core insertion delay from the PLL | at most 595 ps | 565.6 ps SS, 450.8 ps TT, 387.4 ps FF, flat | own check, top-20 and slice-12 |
+| Core clock skew | at most 100 ps | 127.4 ps SS, 130.2 ps TT, 132.6 ps FF, flat | own check, top-20 and slice-12 |
+| Flat setup / hold, func | 0 / 0 | -136.7 ps SS (scan inputs) / -19.7 ps SS, -28.7 ps FF | own check, top-20 and slice-12 |
+| Flat setup / hold, shift | 0 / 0 | +464.7 ps SS / -19.7 ps SS, -28.7 ps FF | own check, top-20 and slice-12 |
+| SLVT share of cells | at most 32% | 3.0% of the whole cluster (slice 3.1%, spine 2.6%) | own check, top-20 and slice-12 |
 | Record latency, spine to slice | 3 cycles | passes | own check, final netlists |
 | Result latency, slice to crossing | 4 cycles | passes | own check, final netlists |
 | Slice utilisation at the outline | 53% at floorplan | 53.0% at floorplan, 56.1% routed (own check, taps counted) | slice-11 |
-| Cluster die | 137,851 um^2 (409.428 x 336.690 um) | 137,414 um^2 (408.132 x 336.690 um) | top-19 sign-off |
+| Cluster die | 137,851 um^2 (409.428 x 336.690 um) | 137,414 um^2 (408.132 x 336.690 um) | top-20 sign-off |
 | Cells, slice | 26,000 planned | 44,164 | slice-11 |
 | Cells, spine's own logic | 16,000 planned, 73,000 at RTL freeze | 71,005 | top-19 sign-off |
 
