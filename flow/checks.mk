@@ -20,6 +20,8 @@ CHECK_TOP_NETLIST     ?= build/eri_cluster/7_final.v
 CHECK_TOP_SPEF        ?= build/eri_cluster/7_final.spef
 CHECK_SLICE_REPORT    ?= build/signoff/eri_slice/report.json
 CHECK_TOP_REPORT      ?= build/signoff/eri_cluster/report.json
+CHECK_SLICE_GDS       ?= build/eri_slice/7_final.gds
+CHECK_TOP_GDS         ?= build/eri_cluster/7_final.gds
 
 # Until the final files exist, make CHECK_INPUTS=placed runs the checks on
 # copies of the placed databases, with netlists written from them and
@@ -78,15 +80,16 @@ check-placed-refresh:
 # -----------------------------------------------------------------------------
 
 .PHONY: checks check-flat-timing check-clock-tree check-slvt check-utilization check-latency \
-        check-reset check-scan check-ir check-reset-cones
+        check-reset check-scan check-ir check-reset-cones check-metal-spacing
 
 CHECK_REPORTS := flat_timing clock_tree/insertion clock_tree/skew slvt_share slice_utilization \
-                 latency/records latency/results four_state_reset scan_shift ir_drop_split reset_cones
+                 latency/records latency/results four_state_reset scan_shift ir_drop_split reset_cones \
+                 metal_spacing
 
 checks:
 	@status=0; \
 	for target in check-flat-timing check-clock-tree check-slvt check-utilization check-latency \
-	              check-reset check-scan check-ir check-reset-cones; do \
+	              check-reset check-scan check-ir check-reset-cones check-metal-spacing; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; \
 	done; \
 	for report in $(CHECK_REPORTS); do \
@@ -141,6 +144,13 @@ RESET_CONES_MODELS = $(TOP_SIM_MODELS) models/AO22x2_ASAP7_75t_R.v models/ICGx1_
 check-reset-cones:
 	$(CHECK_PYTHON) scripts/check_reset_cones.py --design $(TOP_JSON) --models $(RESET_CONES_MODELS) \
 	  --sdc $(TOP_SDC) --mode func --out $(CHECKS_BUILD)/reset_cones
+
+# Gaps under the minimum spacing on M1 to M3 over the whole GDS of each
+# level, line ends included. Sign-off's deck reads only some windows of a
+# large die and drops the gaps that touch an edge shorter than 36 nm.
+check-metal-spacing:
+	$(CHECK_PYTHON) scripts/check_metal_spacing.py --gds eri_slice=$(CHECK_SLICE_GDS) \
+	  --gds eri_cluster=$(CHECK_TOP_GDS) --threads $(THREADS) --out $(CHECKS_BUILD)/metal_spacing
 
 # -----------------------------------------------------------------------------
 # Timing reports
@@ -216,13 +226,14 @@ define expect_failure
 endef
 
 .PHONY: checks-bad check-flat-timing-bad check-clock-tree-bad check-slvt-bad check-utilization-bad \
-        check-latency-bad check-reset-bad check-scan-bad check-ir-bad top-check-bad check-reset-cones-bad
+        check-latency-bad check-reset-bad check-scan-bad check-ir-bad top-check-bad check-reset-cones-bad \
+        check-metal-spacing-bad
 
 checks-bad:
 	@status=0; \
 	for target in check-flat-timing-bad check-clock-tree-bad check-slvt-bad check-utilization-bad \
 	              check-latency-bad check-reset-bad check-scan-bad check-ir-bad top-check-bad \
-	              check-reset-cones-bad; do \
+	              check-reset-cones-bad check-metal-spacing-bad; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -305,6 +316,13 @@ check-reset-cones-bad:
 	@! grep -q 'FAIL.*good_word' $(RESET_CONES_BAD) || { echo "the correct register was reported"; exit 1; }
 	@grep -q '^ *u_busy_other.stage1$$' $(RESET_CONES_BAD) || { echo "the synchroniser was not recognised"; exit 1; }
 	@grep -q '^RESET_CONES FAIL (1 missed)$$' $(RESET_CONES_BAD) || { echo "more than the bad register failed"; exit 1; }
+
+# the slice's GDS with an M2 stub that ends 14 nm from a long wire
+check-metal-spacing-bad:
+	PYTHONPATH=scripts $(BAD_INPUTS) spacing $(CHECK_SLICE_GDS) --out $(BAD)/eri_slice_spacing.gds
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_metal_spacing.py --gds eri_slice=$(BAD)/eri_slice_spacing.gds \
+	  --threads $(THREADS) --out $(BAD)/metal_spacing,FAIL  gaps under 18 nm$(comma) M2$(comma) eri_slice,$(BAD)/metal_spacing/report.txt)
+	@grep -q 'M2 gap  14.0 nm' $(BAD)/metal_spacing/report.txt || { echo "the 14 nm gap was not measured"; exit 1; }
 
 # the first two NoC data groups swapped on the south edge
 top-check-bad:

@@ -138,6 +138,28 @@ def pins(source, target):
     print(f"pins: {target}, noc_in_data[31:0] and [63:32] swapped")
 
 
+def spacing(source, target):
+    """An M2 stub ends 14 nm from the side of a long M2 wire."""
+    import klayout.db as kdb
+    layout = kdb.Layout()
+    layout.read(source)
+    top = layout.top_cell()
+    layer = layout.find_layer(20, 0)
+    if layer is None:
+        sys.exit(f"make_bad_inputs: no M2 (20/0) in {source}")
+    dbu = layout.dbu
+    wires = sorted((shape.bbox().left, shape.bbox().bottom, shape.bbox()) for shape in top.shapes(layer).each()
+                   if shape.bbox().width() * dbu > 2.0 and abs(shape.bbox().height() * dbu - 0.018) < 1e-4)
+    if not wires:
+        sys.exit(f"make_bad_inputs: no long M2 wire in the top cell of {source}")
+    wire = wires[len(wires) // 2][2]
+    x = (wire.left + wire.right) // 2
+    y = wire.top + int(round(0.014 / dbu))
+    top.shapes(layer).insert(kdb.Box(x, y, x + int(round(0.018 / dbu)), y + int(round(0.040 / dbu))))
+    layout.write(target)
+    print(f"spacing: {target}, M2 stub at ({x * dbu:.3f}, {y * dbu:.3f}) um, 14 nm above a wire")
+
+
 def pipeline(prefix, first, clock, count, last=None):
     """A string of inverting flops; the wires are left implicit."""
     lines = []
@@ -151,7 +173,8 @@ def pipeline(prefix, first, clock, count, last=None):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["slvt", "reset", "scan", "latency", "utilization", "clock", "pins"])
+    parser.add_argument("kind", choices=["slvt", "reset", "scan", "latency", "utilization", "clock", "pins",
+                                         "spacing"])
     parser.add_argument("sources", nargs="+")
     parser.add_argument("--out", nargs="+", required=True)
     args = parser.parse_args()
@@ -161,7 +184,7 @@ def main():
         latency(args.sources[0], args.sources[1], args.out[0], args.out[1])
     else:
         {"slvt": slvt, "reset": reset, "scan": scan, "utilization": utilization, "clock": clock,
-         "pins": pins}[args.kind](args.sources[0], args.out[0])
+         "pins": pins, "spacing": spacing}[args.kind](args.sources[0], args.out[0])
 
 
 if __name__ == "__main__":

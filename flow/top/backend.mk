@@ -38,7 +38,7 @@ $(TOP_BUILD)/%: export RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 # The detailed router alone runs on fourteen threads. Its first pass took
 # 52 minutes on eight with a peak of 24 GB, and the second needs 30 GB, so
 # nothing else may route beside it. It stops after five passes
-# (-droute_end_iter counts from 0), and the ECO's router goes on from there.
+# (-droute_end_iter counts from 0), since the ECO routes the whole top again.
 OPENROAD_ROUTE := openroad -exit -no_init -no_splash -threads 14
 
 # -----------------------------------------------------------------------------

@@ -428,8 +428,9 @@ dict set counts rerouted $rerouted
 puts "$stage nets routed again in all $rerouted"
 
 set route_options [list -output_drc $reports/eco_drc.rpt -verbose 1]
-if {[env_or DROUTE_ITERATIONS ""] ne ""} {
-  lappend route_options -droute_end_iter $::env(DROUTE_ITERATIONS)
+set end_iteration [env_or ECO_DROUTE_ITERATIONS [env_or DROUTE_ITERATIONS ""]]
+if {$end_iteration ne ""} {
+  lappend route_options -droute_end_iter $end_iteration
 }
 
 # A router that crashes leaves this summary behind.
