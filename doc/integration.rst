@@ -11,14 +11,14 @@ ERI cluster integration notes
 ========
 
 The ERI cluster ``eri_cluster`` is one hard block of 408.564 x 336.690 um
-in top-21, placed 32 times on the chip. Each copy abuts its NoC router
+in top-22, placed 32 times on the chip. Each copy abuts its NoC router
 along the south edge and takes APB, the reference clock, its reset and the
 test pins on the north edge. It has the core supplies VDD and VSS and the
 PLL's own supply VDDPLL, all fed from bumps above the block on M9. The
 ports and their behaviour are given in the ERI cluster interface document,
 and this note gives what chip assembly needs beyond that.
 
-The latest complete top run is top-21, built on slice-13, the latest slice
+The latest complete top run is top-22, built on slice-14, the latest slice
 run. Every figure below names the run it comes from. The slice is signed
 off and the cluster is not (section 10).
 
@@ -30,7 +30,7 @@ one folder, with a subfolder for each level. ``make handoff-folder`` writes
 the folder from the final files as they stand, and ``HANDOFF_TOP_BUILD``
 points it at an earlier run. The latest folder holds top-12 and slice-11.
 It was written with ``make -j2 handoff-folder HANDOFF_TOP_BUILD=build/top12``,
-and its cluster is 409.428 um wide against 408.564 um in top-21. The items
+and its cluster is 409.428 um wide against 408.564 um in top-22. The items
 and their state in that folder are listed below.
 
 =========== ============================================= ======================= ==================================
@@ -178,8 +178,8 @@ only by a maximum delay of 1.0 ns to their synchronisers.
 
 VDD and VSS are at the kit's core voltage (0.63 V at SS, 0.7 V at TT,
 0.77 V at FF). VDDPLL is at core voltage too, draws 3 mA and must come from
-its own bump over the PLL. The block draws 345.9 mW at TT on the sustained
-workload in func (top-21 sign-off, slices included), about 0.49 A.
+its own bump over the PLL. The block draws 345.6 mW at TT on the sustained
+workload in func (top-22 sign-off, slices included), about 0.49 A.
 
 The block's grid ends in a mesh on M8 and M9, each net in 2 um straps on
 a 5 um pitch. The bumps stand in a checkerboard on a 40 um pitch, lined up
@@ -283,7 +283,7 @@ estimates where noted.
   its routing, and whose netlist predates the last three of the four RTL
   changes made after RTL freeze (ERI cluster specification, section 7).
   Its timing at the NoC ports and its routing are therefore top-12's,
-  while section 10 gives top-21's.
+  while section 10 gives top-22's.
 * The slice views come from the routed slice-11. Each corner's Liberty was
   written in its own session.
 
@@ -291,26 +291,33 @@ estimates where noted.
 ================
 
 The cluster misses the limits below on the latest database judged by the
-sign-off, run top-21 after its ECO, with slice-13. The slice misses none.
+sign-off, run top-22 after its ECO, with slice-14. The slice misses none.
 
 ======================================= ================ ================================================ ===========================
 Figure                                  Limit            Measured                                         Run
 ======================================= ================ ================================================ ===========================
-Routing violations (sign-off's check)   0                10, one of them a short on M4 between a slice     top-21 sign-off
-                                                         and noc_in_data[101] at (140.5, 11.8) um
-Data pin slew at SS                     320 ps           407.2 ps, 82 pins, enables of the register        top-21 sign-off
+Routing violations (sign-off's check)   0                2, M4 spacing at the rd_out[0] pins of two       top-22 sign-off
+                                                         table SRAMs, 48 nm from the SRAM abutting below
+Data pin slew at SS                     320 ps           389.7 ps, 77 pins, enables of the register       top-22 sign-off
                                                          file's clock gates
-Clock pin slew at TT                    60 ps            146.3 ps, 44 of 17,888 pins                      top-21 sign-off
-Core clock skew, flat                   100 ps           103.0 ps SS, 109.9 ps FF (97.5 ps TT)            own check, top-21, slice-13
-Flat timing across both levels          0                not run on top-21 (top-20: -136.7 ps setup on     own check, top-20, slice-12
-                                                         scan inputs in func, -28.7 ps hold at FF)
+Clock pin slew at TT                    60 ps            149.7 ps, 75 of 17,888 pins                      top-22 sign-off
+Core clock skew, flat                   100 ps           105.0 ps TT, 117.8 ps FF (97.3 ps SS)            own check, top-22, slice-14
+Flat timing across both levels          0                not run on top-21 or top-22 (top-20: -136.7 ps   own check, top-20, slice-12
+                                                         setup on scan inputs in func, -28.7 ps hold
+                                                         at FF)
 ======================================= ================ ================================================ ===========================
 
-Setup and hold are met at sign-off in every mode and corner (+4.9 ps at
-SS, +2.1 ps at FF), LVS passes, DRC has no class beyond a stock block's,
-and the static IR drop is 1.66% at the top (top-21 sign-off). The
-inbound crossing's refusal path of the clear handshake is only weakly
-exercised by the reset bench (runs/reset_handling.rst, section 3).
+Setup and hold are met at sign-off in every mode and corner (+9.8 ps at
+SS, +1.1 ps at FF), LVS passes, DRC has no class beyond a stock block's
+in the windows it reads, and the static IR drop is 1.66% at the top
+(top-22 sign-off). Sign-off's DRC reads 279 of the die's 1,394 windows
+and its deck drops the M1 to M3 spacing markers that touch an edge
+shorter than 36 nm; the project's own check finds no gap under 18 nm on
+M1 to M3 anywhere in the GDS of either level (top-22, slice-14). The
+deck's larger spacings for short edges, and every other rule outside the
+windows, were not judged. The inbound crossing's refusal path of the
+clear handshake is only weakly exercised by the reset bench
+(runs/reset_handling.rst, section 3).
 
 Two figures differ from the plan without missing a limit. The die is
 408.1 x 336.7 um against about 330 x 285 um, and with one FMA unit per
@@ -324,6 +331,7 @@ round its congestion, so that the file's clock leaves arrived up to
 The flow now routes the tree's nets again on their own after each global
 route, which took the flat insertion delay from 612.7 to 565.6 ps at SS
 (limit 595 ps) and the skew from 190.2 to 127.4 ps (top-19 to top-20).
-Top-21 reads 562.4 ps and 103.0 ps, with its remaining skew between the
-APB scale registers and the register file. The IR split of top-21 with
-slice-13 is 2.24% on VDD and 2.42% on VSS against 3% (own check).
+Top-22 reads 550.9 ps at SS, and its skew is 97.3 ps at SS, 105.0 ps at
+TT and 117.8 ps at FF, from ``u_clocks.table_clock_enable`` to the
+latest registers. The IR split of top-22 with slice-14 is 2.23% on VDD
+and 2.41% on VSS against 3% (own check).

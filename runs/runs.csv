@@ -56,3 +56,8 @@ top-21,eri_cluster,6_1_groute,89045,408.1 x 336.7,,-1.8,-1.8,-15.8,0,not routed,
 top-21 route,eri_cluster,6_route,89045,408.1 x 336.7,,not read,not read,not read,0,19,"same make run: five passes 35059 / 4964 / 3881 / 129 / 19 in 60 min on twelve threads (28.9 GB resident when read at the second pass); one short"
 top-21 eco,eri_cluster,6_eco,89721,408.1 x 336.7,,4.9,0.0,2.1,not read,16,"same make run, ECO of be98338 (whole top routed again along its guides) on fourteen threads, 74 min: before -9.1 / -22.2 ps with 25 setup 93 hold and 225 slew violators; 648 hold buffers for 582 endpoints; router 34794 / 5129 / 4205 / 170 / 16 (one short); after +4.9 / +2.1 ps on its own extraction, no setup or hold violator, 155 slew violators"
 top-21 sign-off,eri_cluster,7_final,89721,408.6 x 336.7,,4.9,0.0,2.1,0,10,"make top-final top-gds on commit 3b3a938 then signoff run -j 14 (49 min): 24 groups pass (setup +4.9 ps SS and hold +2.1 ps FF in every mode; lvs passes; drc; ir 1.66% VDD; power 345.9 mW; crossings with the new synchronisers; bench, coverage, mutants with the reset bench); lvs and slack fail only on their pending rows; open routing (10, one short on M4 at a slice edge), clocks (146.3 ps TT on 44 pins), electrical (82 pins SS, worst 407.2 ps), record (excepted_endpoints 1018); own checks: insertion 562.4 ps SS, skew 103.0 / 97.5 / 109.9 ps, IR split 2.24 / 2.42%, SLVT 2.8%, latency pass; flat timing not run"
+slice-14,eri_slice,7_final,50126,138.3 x 161.2,56.1,12.7,0.0,10.4,0,0,"make slice-final slice-views from an empty build folder on a new build machine, slice inputs unchanged since afc074b, eight threads, 67 min to GDS; router 1 / 1 / 0 in its last passes; sign-off (signoff run -j 3): SIGNOFF PASS (29 groups), setup +12.65 ps, hold +10.4 ps, 44164 synthesised cells, 65.311 mW, equal to slice-13"
+top-22,eri_cluster,6_1_groute,88413,408.1 x 336.7,,0.8,0.0,-17.5,0,not routed,"make top-final top-gds from synthesis on commit 2a0ecf7 (RTL of top-21; flow of top-21 with up to 30 ECO router passes), twelve threads, on slice-14: first route -57.3 / -94.3 ps; clock nets again -59.4 / -47.6 ps; 41 delay pads; setup repair -1.8 / -43.8 ps; 46 hold buffers; stage 57 min"
+top-22 route,eri_cluster,6_route,88413,408.1 x 336.7,,not read,not read,not read,0,8,"same make run: five passes 34517 / 5272 / 4141 / 206 / 8 in 51 min on twelve threads (peak 29.4 GB); one short on M3 to VSS"
+top-22 eco,eri_cluster,6_eco,89149,408.1 x 336.7,,11.2,0.0,0.9,not read,2,"same make run, ECO (whole top routed again along its guides, up to 30 router passes), 65 min: before -25.0 / -22.4 ps with 55 setup 83 hold and 258 slew violators; 710 hold buffers for 608 endpoints; router 34997 / 5347 / 4094 / 186 / 13 then 2 from the sixth pass to the 28th (M4 spacing at two table SRAMs' rd_out[0] pins, 48 nm from the abutting SRAM below); after +11.2 / +0.9 ps on its own extraction, 137 slew violators"
+top-22 sign-off,eri_cluster,7_final,89149,408.6 x 336.7,,9.8,0.0,1.1,0,2,"make top-final top-gds on commit 2a0ecf7 then signoff run -j 10 (45 min): SIGNOFF OPEN, 26 groups pass (setup +9.8 ps SS and hold +1.1 ps FF in every mode; lvs; drc on 279 of 1394 windows; ir 1.66% VDD; power 345.6 mW; slack; bench, coverage, mutants); open routing (2 M4 spacings at table SRAM pins), clocks (149.7 ps TT on 75 pins), electrical (77 pins SS, worst 389.7 ps), record (excepted_endpoints 1018); own metal spacing check: 0 gaps under 18 nm on M1 to M3 over both whole GDS files"
